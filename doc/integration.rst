@@ -1,0 +1,123 @@
+.. ==============================================================================
+.. integration.rst
+.. Integration notes of the nefyn_apd block
+.. ==============================================================================
+
+=============================
+nefyn_apd integration notes
+=============================
+
+1. Hand-off
+===========
+
+nefyn_apd is hardened flat and placed in the readhead chip as one hard
+macro. The chip top receives the views listed below. All of them come from
+the database of one passing sign-off run, and the Makefile builds them.
+
+=================  ============================================================
+View               Content
+=================  ============================================================
+GDS                layout of the block, with the seven SRAM macros
+LEF abstract       outline, signal pins on Metal2, supply pins on TopMetal1,
+                   obstructions on Metal1 to TopMetal1
+netlist            gate-level Verilog with the scan chains inserted
+constraints        one SDC for each mode, func and shift
+timing models      Liberty at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+                   corners
+parasitics         SPEF of the routed block
+pin order          the interface definition, section 8
+=================  ============================================================
+
+The planned core is 1,806 x 1,129 um (the specification, section 10.1). The
+figure is an estimate until the trial synthesis, and the outline is fixed at
+RTL freeze.
+
+2. Clock and reset
+==================
+
+``clk`` is the block's only clock. It runs at 120 MHz in operation and at
+25 MHz in scan shift. The block's clock insertion delay is in its timing
+models, and every port budget counts from the mean clock arrival at the
+block's registers, so the chip balances its clock tree to the block's ``clk``
+pin with that latency.
+
+``rst_n`` is asynchronous and active low. It must stay low for at least 4
+cycles of a running ``clk``, and it can be released at any time, because a
+two-stage synchronizer inside the block times the release (the interface
+definition, section 7). The chip needs no synchronizer of its own for this
+block. With ``scan_mode`` high the synchronizer is bypassed and ``rst_n``
+drives the internal reset directly, so the chip's test controller must hold
+``rst_n`` high while it shifts. In operation ``scan_en`` and ``scan_mode``
+are held low.
+
+3. Supply
+=========
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps,
+10 um wide, alternating, with a 100 um pitch for each net, over the whole
+core height. The block uses no TopMetal2, so the chip's TopMetal2 can run
+over it. The chip's own TopMetal2 lines must keep the kit's TM2.bR spacing.
+
+The chip feeds the block from its TopMetal2 grid at the crossings with the
+TopMetal1 straps. Horizontal TopMetal2 straps of each net are assumed at most
+200 um apart over the block, so no point of a TopMetal1 strap is more than
+100 um from a feed of its net. The pitch was chosen so that even if one strap
+carried a whole column SRAM's current (5.9 mA, a read and a write every
+cycle), its drop from the nearest feed would be 5.9 mA x 2.1 mohm/um x
+100 um = 1.25 mV, under 4% of the block's budget. The sign-off's static IR
+check feeds the nets at these crossings.
+
+Static IR drop is at most 3% of 1.2 V (36 mV) on each rail, inside the block,
+from those crossings. The drop of the chip's grid adds to it and is the
+chip's own share. The block's drop, estimated at full load from the power
+estimate of the specification, section 9, is listed below.
+
+============================================  ==========  ==========
+Part of the path                              Current     Drop
+============================================  ==========  ==========
+TopMetal1 strap, 100 um to the nearest feed   5.9 mA      1.25 mV
+Metal5 strap over a column SRAM, one of four  1.5 mA      0.14 mV
+Metal1 rails, at ten times the mean density   7 uA        0.03 mV
+total, against the 36 mV budget                           1.4 mV
+============================================  ==========  ==========
+
+The whole block draws about 14.9 mA at full load (3.3 mW in standard cells
+and 14.5 mW in SRAMs at the typical corner), 0.3 mA at idle and 7.6 mA at half
+rate. These are estimates from the typical Liberty and are replaced by the
+routed design's figures. The idle figure assumes that the hub holds
+``pix_data`` steady while ``pix_valid`` is low, because the pixel capture
+registers are never gated.
+
+4. Pins
+=======
+
+Every pin sits on the south edge on Metal2, in the hub's pin order from west
+to east, which the interface definition gives in its section 8. The 208 pins
+are spaced 2.0 um apart and span 414 um centred on the edge (the
+specification, section 10.3).
+
+5. Port timing
+==============
+
+Every input is assumed to be driven by a sg13g2_buf_4, and every output to
+carry 20 fF, in both modes. The port budgets are listed below. They count
+from the mean clock arrival at the block's registers, and their minimum
+delays are 0 ns.
+
+==========================================================  =========  =====  ========
+Ports                                                       Direction  Mode   Budget
+==========================================================  =========  =====  ========
+pix_valid, pix_sof, pix_data                                input      func   3.30 ns
+cfg_valid, cfg_data, rsp_ready, res_ready                   input      func   3.75 ns
+cfg_ready, rsp_valid, rsp_data, res_valid, res_data         output     func   3.75 ns
+scan_in                                                     input      shift  10.0 ns
+scan_out                                                    output     shift  10.0 ns
+==========================================================  =========  =====  ========
+
+Every pixel and configuration input is captured by a flip-flop at the
+port. ``rsp_ready`` and ``res_ready`` drive only the enables of their
+output registers, and every output is driven from a register, so no
+combinational path runs from an input to an output. ``rst_n`` is asynchronous
+and carries no budget. ``scan_en`` and ``scan_mode`` are constant in each
+mode and carry none either. The reason for the scan budgets is given in the
+specification, section 11.
