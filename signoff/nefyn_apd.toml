@@ -1,0 +1,93 @@
+# ==============================================================================
+# nefyn_apd.toml
+# Sign-off configuration of the position decoder
+# ==============================================================================
+
+include = "signoff/nefyn_apd.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Implementation views
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/nefyn_apd/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/nefyn_apd/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/nefyn_apd/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets that the specification sets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.75]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["pix_*", "cfg_*", "rsp_*", "res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.75]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nefyn_apd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nefyn_apd.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan, added by the flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Reset input
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan mode the reset synchronizer is bypassed so that rst_n is controllable"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset, released through the two-stage synchronizer"
