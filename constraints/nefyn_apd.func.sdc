@@ -1,0 +1,80 @@
+# ==============================================================================
+# nefyn_apd.func.sdc
+# Functional-mode constraints of the position decoder
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan is off in operation: shift enable and test mode are tied low by the chip.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Pixels
+set pixel_inputs [get_ports {pix_valid pix_sof pix_data[*]}]
+set_input_delay {*}$outside -max 3.30 $pixel_inputs
+set_input_delay {*}$outside -min 0.00 $pixel_inputs
+
+# Configuration, responses and records
+set stream_inputs [get_ports {cfg_valid cfg_data[*] rsp_ready res_ready}]
+set_input_delay {*}$outside -max 3.75 $stream_inputs
+set_input_delay {*}$outside -min 0.00 $stream_inputs
+
+set stream_outputs [get_ports {cfg_ready rsp_valid rsp_data[*] res_valid res_data[*]}]
+set_output_delay {*}$outside -max 3.75 $stream_outputs
+set_output_delay {*}$outside -min 0.00 $stream_outputs
+
+# Scan chain ends
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 3.75 $scan_inputs
+set_input_delay {*}$outside -min 0.00 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 3.75 $scan_outputs
+set_output_delay {*}$outside -min 0.00 $scan_outputs
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+# rst_n is asynchronous and reaches only the synchronizer here. It is bounded
+# to 5 ns from the port, and its hold side is cut because the port has no
+# clock and its release is retimed by the synchronizer.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

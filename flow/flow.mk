@@ -1,0 +1,183 @@
+# ==============================================================================
+# flow.mk
+# Flow targets of the position decoder
+# ==============================================================================
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT   := $(abspath $(FLOW_MK_DIR)/..)
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= $(shell command -v python3)
+NUM_CORES  ?= 8
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+
+FLOW_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/base
+FLOW_OBJECTS  = $(FLOW_BUILD)/objects/ihp-sg13g2/nefyn_apd/base
+FLOW_FAULTS   = $(FLOW_BUILD)/faults
+PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
+FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAMS    = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# The tools are the ones on PATH, not those of an ORFS build tree.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
+       WORK_HOME=$(FLOW_BUILD) \
+       NUM_CORES=$(NUM_CORES) \
+       OPENROAD_EXE=$(shell command -v openroad) \
+       OPENSTA_EXE=$(shell command -v sta) \
+       YOSYS_EXE=$(shell command -v yosys)
+
+# ORFS remakes a stage only when its database inputs change. A change to the
+# project's own scripts clears the stage's results, and those of later stages.
+FLOW_SYNTH_SCRIPTS = $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/nefyn_apd.sdc $(FLOW_MK_DIR)/hooks/strict_sdc.tcl
+FLOW_SCRIPTS       = $(FLOW_SYNTH_SCRIPTS) $(FLOW_MK_DIR)/floorplan.py $(FLOW_MK_DIR)/pdn.tcl \
+                     $(wildcard $(FLOW_MK_DIR)/hooks/*.tcl) $(FLOW_ROOT)/doc/interface.rst
+
+define clear_if_stale
+	@if [ -f $(FLOW_RESULTS)/$(1) ] && [ -n "$$(find $(3) -newer $(FLOW_RESULTS)/$(1))" ]; then \
+	    echo "Scripts changed since $(1): clearing $(2) onwards"; \
+	    rm -f $(foreach stage,$(2),$(FLOW_RESULTS)/$(stage)_*); \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route finish
+
+# The synthesis figures are counted without the buffers that ABC inserts,
+# since the floorplan stage removes them.
+synth:
+	$(call clear_if_stale,1_synth.odb,1 2 3 4 5 6,$(FLOW_SYNTH_SCRIPTS))
+	$(ORFS) synth
+	$(PYTHON_EXE) $(FLOW_MK_DIR)/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	          $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(sram).lef) \
+	    --pins $(FLOW_ROOT)/doc/interface.rst --out $(FLOW_OBJECTS)/floorplan
+
+floorplan: synth
+	$(call clear_if_stale,2_1_floorplan.odb,2 3 4 5 6,$(FLOW_SCRIPTS))
+	$(ORFS) floorplan
+
+place: floorplan
+	$(call clear_if_stale,3_3_place_gp.odb,3 4 5 6,$(FLOW_SCRIPTS))
+	$(ORFS) place
+
+cts: place
+	$(call clear_if_stale,4_1_cts.odb,4 5 6,$(FLOW_SCRIPTS))
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-targets check-targets-fails flow-gates-fail ci-flow
+
+$(FLOW_FAULTS):
+	mkdir -p $@
+
+# Two damaged copies of the placed design, each of which must fail the check:
+# the inverse-table SRAM turned to R90, and pix_valid moved to the east end.
+define rotate_table
+read_db $(PLACED_ODB)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$$inst getMaster] getName] eq "RM_IHPSG13_1P_512x16_c2_bm_bist"} {
+        $$inst setPlacementStatus PLACED
+        $$inst setOrient R90
+    }
+}
+write_db $(FLOW_FAULTS)/rotated.odb
+endef
+
+define move_pin
+read_db $(PLACED_ODB)
+set east [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] - 20.16}]
+place_pin -pin_name pix_valid -layer Metal4 -location [list $$east 0.5] -pin_size {0.2 1.0}
+write_db $(FLOW_FAULTS)/moved.odb
+endef
+
+FLOW_CHECK_TARGETS = openroad -python -no_splash -exit $(FLOW_ROOT)/scripts/check_targets.py \
+                     --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+                     --config $(FLOW_MK_DIR)/config.mk --pins $(FLOW_ROOT)/doc/interface.rst
+
+check-targets:
+	$(FLOW_CHECK_TARGETS) --placed $(PLACED_ODB)
+
+check-targets-fails: | $(FLOW_FAULTS)
+	$(file >$(FLOW_FAULTS)/rotate_table.tcl,$(rotate_table))
+	$(file >$(FLOW_FAULTS)/move_pin.tcl,$(move_pin))
+	openroad -no_init -exit $(FLOW_FAULTS)/rotate_table.tcl
+	openroad -no_init -exit $(FLOW_FAULTS)/move_pin.tcl
+	! $(FLOW_CHECK_TARGETS) --placed $(FLOW_FAULTS)/rotated.odb
+	! $(FLOW_CHECK_TARGETS) --placed $(FLOW_FAULTS)/moved.odb
+	@echo "check_targets.py failed on both damaged designs, as it must"
+
+# Each gate of the flow on a damaged input: it must stop with its own message.
+FLOW_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+define unmatched_gate
+source $(FLOW_MK_DIR)/hooks/strict_sdc.tcl
+read_db $(PLACED_ODB)
+foreach lib {$(FLOW_SLOW_LIBS)} { read_liberty $$lib }
+read_sdc $(FLOW_FAULTS)/unmatched.sdc
+endef
+
+define unconstrained_gate
+set ::env(REPORTS_DIR) $(FLOW_FAULTS)
+read_db $(PLACED_ODB)
+foreach lib {$(FLOW_SLOW_LIBS)} { read_liberty $$lib }
+read_sdc $(FLOW_FAULTS)/unconstrained.sdc
+source $(FLOW_MK_DIR)/hooks/place_check.tcl
+endef
+
+define supply_gate
+set ::env(REPORTS_DIR) $(FLOW_FAULTS)
+read_db $(FLOW_RESULTS)/2_floorplan.odb
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$$inst findITerm VDD] ne "NULL"} {
+        [$$inst findITerm VDD] disconnect
+        break
+    }
+}
+source $(FLOW_MK_DIR)/hooks/supply_check.tcl
+endef
+
+define macro_gate
+set ::env(OBJECTS_DIR) $(FLOW_FAULTS)
+read_db $(FLOW_RESULTS)/2_1_floorplan.odb
+source $(FLOW_MK_DIR)/hooks/macros.tcl
+endef
+
+define expect_stop
+	openroad -no_init -exit $(FLOW_FAULTS)/$(1).tcl > $(FLOW_FAULTS)/$(1).log 2>&1; test $$? -ne 0
+	grep "$(2)" $(FLOW_FAULTS)/$(1).log
+endef
+
+flow-gates-fail: | $(FLOW_FAULTS)
+	$(file >$(FLOW_FAULTS)/unmatched_gate.tcl,$(unmatched_gate))
+	$(file >$(FLOW_FAULTS)/unconstrained_gate.tcl,$(unconstrained_gate))
+	$(file >$(FLOW_FAULTS)/supply_gate.tcl,$(supply_gate))
+	$(file >$(FLOW_FAULTS)/macro_gate.tcl,$(macro_gate))
+	{ cat $(FLOW_MK_DIR)/nefyn_apd.sdc; echo 'set_false_path -to [get_ports res_last]'; } > $(FLOW_FAULTS)/unmatched.sdc
+	grep -v 'scan_outputs$$' $(FLOW_MK_DIR)/nefyn_apd.sdc > $(FLOW_FAULTS)/unconstrained.sdc
+	mkdir -p $(FLOW_FAULTS)/floorplan
+	sed 's/^\( *{u_table .* RM_IHPSG13_1P_512x16_c2_bm_bist\) *[0-9.]*/\1 100.000/' \
+	    $(FLOW_OBJECTS)/floorplan/macros.tcl > $(FLOW_FAULTS)/floorplan/macros.tcl
+	$(call expect_stop,unmatched_gate,STA-0366)
+	$(call expect_stop,unconstrained_gate,FLW-0751)
+	$(call expect_stop,supply_gate,FLW-0731)
+	$(call expect_stop,macro_gate,FLW-0714)
+	@echo "Every flow gate stopped on its damaged input, as it must"
+
+# The flow through placement, its checks, and sign-off's early run.
+ci-flow: place
+	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk check-targets check-targets-fails flow-gates-fail
+	cd $(FLOW_ROOT) && signoff run signoff/nefyn_apd.toml --early $(PLACED_ODB)
