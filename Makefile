@@ -1,0 +1,58 @@
+# ==============================================================================
+# Makefile
+# Build, test and sign-off targets of nefyn_apd
+# ==============================================================================
+
+NUM_CORES ?= 8
+SIGNOFF    = signoff run signoff/nefyn_apd.toml
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := test
+
+# ------------------------------------------------------------------------------
+# Reference model and test cases
+# ------------------------------------------------------------------------------
+
+.PHONY: cases model-test
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# ------------------------------------------------------------------------------
+# Testbench and mutants
+# ------------------------------------------------------------------------------
+
+.PHONY: bench mutants coverage
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: test power-estimate-check
+
+power-estimate-check:
+	python3 scripts/power_estimate.py --check doc/specification.rst
+
+test: model-test power-estimate-check mutants ci-flow
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: finish
+	$(SIGNOFF)
