@@ -56,3 +56,16 @@ test: model-test power-estimate-check mutants ci-flow
 
 signoff: finish
 	$(SIGNOFF)
+
+# ------------------------------------------------------------------------------
+# Layout picture of a stage (STAGE = 3_place or 6_final)
+# ------------------------------------------------------------------------------
+
+STAGE ?= 3_place
+
+.PHONY: layout-image
+
+layout-image:
+	LAYOUT_ODB=$(FLOW_RESULTS)/$(STAGE).odb LAYOUT_BOXES=$(FLOW_BUILD)/$(STAGE)_boxes.txt \
+	    openroad -no_init -exit flow/layout_boxes.tcl
+	$(PYTHON_EXE) flow/layout_image.py --boxes $(FLOW_BUILD)/$(STAGE)_boxes.txt --png runs/$(STAGE).png

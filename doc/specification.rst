@@ -303,7 +303,8 @@ even-column, one odd-column and one row SRAM. A bank is free, filling, full
 record has entered the output register).
 
 A frame starts at a pair with ``pix_valid`` and ``pix_sof`` both high. It
-takes the bank after the last frame that completed, if that bank is free. If
+takes the bank after the one of the last frame that received its last pair,
+if that bank is free. If
 it is not, the frame is dropped: its pairs are ignored, and the dropped flag
 is raised. A frame completes when its 32,768th pair has been accumulated and
 its last row sum and column sums have been written. Pairs beyond the 32,768th
@@ -629,13 +630,17 @@ internal reset directly, so that the reset is controllable during test.
 8.3 Clock gating
 ----------------
 
-Gating has two levels. Nine root gates sit near the clock root: six unit gates
-(front end, correlator, phase unit, decoder, configuration and record) and the
-three SRAM gates. Register-group gates sit below the unit gates, one for each
-bin, each accumulator pair, each column lane, the row accumulator, each
-configuration register and the record register, about 38 in all. Every gate is
-an apd_clock_gate wrapper around sg13g2_slgcp_1, whose test enable is
+Gating has two levels. Thirteen root gates sit near the clock root: six unit
+gates (front end, correlator, phase unit, decoder, configuration and record)
+and one gate for the clock pin of each SRAM. Register-group gates sit below
+the unit gates, one for each bin's operand, product, accumulator and result
+registers, each column lane, the row accumulator, each configuration register
+and the record register. The RTL has 75 gates in all. Every gate is an
+apd_clock_gate wrapper around sg13g2_slgcp_1, whose test enable is
 ``scan_en``. At idle every root gate is closed, the SRAM gates included.
+During reset every gate is held open, so that every flip-flop sees a clock
+edge while its reset is asserted, whatever state its gate enable powered up
+in.
 
 Every gate enable is registered one cycle ahead of the cycle that it opens. A
 gate is clocked earlier than the flip-flops below it by the insertion delay of
@@ -644,25 +649,26 @@ enable computed late in the cycle would miss it.
 
 Flip-flops left ungated must be clocked at idle, and each costs about 36 fJ a
 cycle with its share of the tree (section 9). They are therefore limited to
-those that must see an event before any gate can open. The planned list is
-given below. The counts are the plan and are replaced by the RTL's own list
-when the RTL is written.
+those that must see an event before any gate can open. The ungated
+flip-flops of the RTL are listed below.
 
-=====================================================  ===============
-Ungated flip-flops                                     Count (plan)
-=====================================================  ===============
+=====================================================  =====
+Ungated flip-flops                                     Count
+=====================================================  =====
 port capture of pix_valid, pix_sof and pix_data        22
 port capture of cfg_valid and cfg_data                 33
+cfg_ready                                              1
 reset synchronizer                                     2
-frame-start detection                                  4
-packet-start detection                                 4
-enable registers of the nine root gates                9
-total                                                  74
-=====================================================  ===============
+enable registers of the six unit gates                 6
+frame hand-over to the correlator (frame_take)         1
+total                                                  65
+=====================================================  =====
 
-The total must stay at about 100 or below, because the idle target allows
-about 105 (section 9). With the 3,624 flip-flops of the power plan, 74
-ungated flip-flops leave 98% of the flip-flops gated, against the 85%
+The enable registers of the front-end and configuration gates take
+``pix_valid``, ``pix_sof`` and ``cfg_valid`` from the port, so they are the
+frame-start and packet-start detection. The total must stay at about 100 or
+below, because the idle target allows about 105 (section 9). The synthesized
+netlist has 2,835 flip-flops, so 97.7% of them are gated, against the 85%
 required.
 
 9. Power estimate
@@ -895,18 +901,20 @@ from the clock at the chain's registers, with minimum delays of 0 ns.
 ==============  ===========  ============
 Ports           Input delay  Output delay
 ==============  ===========  ============
-scan_in[7:0]    10.0 ns
-scan_out[7:0]                10.0 ns
+scan_in[7:0]    12.0 ns
+scan_out[7:0]                12.0 ns
 ==============  ===========  ============
 
-A budget of 10 ns at each end gives the chip a quarter of the 40 ns period
-for its pads and chain multiplexers, before and after the block. That leaves
-the block 40 - 10 - 0.25 = 29.75 ns for each of its own scan port paths. The
+A budget of 12 ns at each end gives the chip 30% of the 40 ns period for its
+pads and chain multiplexers, before and after the block. That leaves the block
+40 - 12 - 0.25 = 27.75 ns for each of its own scan port paths. The
 longest of these crosses the core height to reach a chain's first or last
 flip-flop, which takes about 2 ns with buffering at the slow corner, so the
 budget holds with a wide margin whichever flip-flops the stitching puts at
 the ends. ``scan_en`` and ``scan_mode`` are constant in each mode and carry
-no budget.
+no budget. In the functional mode the scan ports take the configuration
+side's 3.75 ns, so that the shared test pins meet the same budget as the
+buses beside them.
 
 12. Timing plan
 ===============
