@@ -46,7 +46,7 @@ coverage:
 power-estimate-check:
 	python3 scripts/power_estimate.py --check doc/specification.rst
 
-test: model-test power-estimate-check mutants ci-flow
+test: model-test power-estimate-check reset-xcheck reset-xcheck-fails mutants ci-flow
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -69,3 +69,19 @@ layout-image:
 	LAYOUT_ODB=$(FLOW_RESULTS)/$(STAGE).odb LAYOUT_BOXES=$(FLOW_BUILD)/$(STAGE)_boxes.txt \
 	    openroad -no_init -exit flow/layout_boxes.tcl
 	$(PYTHON_EXE) flow/layout_image.py --boxes $(FLOW_BUILD)/$(STAGE)_boxes.txt --png runs/$(STAGE).png
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+.PHONY: reset-xcheck reset-xcheck-fails
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh build/xcheck
+
+# A copy of the RTL whose record-valid flop loses its reset must fail.
+reset-xcheck-fails:
+	rm -rf build/xcheck-fault && mkdir -p build/xcheck-fault && cp -r rtl build/xcheck-fault/rtl
+	sed -i '47s/res_valid <= 1.b0;/res_valid <= res_valid;/' build/xcheck-fault/rtl/apd_record.sv
+	sed -n 47p build/xcheck-fault/rtl/apd_record.sv | grep -q "res_valid <= res_valid;"
+	! bash scripts/reset_xcheck.sh build/xcheck-fault build/xcheck-fault/rtl
