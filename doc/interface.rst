@@ -213,7 +213,18 @@ release, ``cfg_ready`` rises within 4 cycles, and the front end waits for the
 next ``pix_sof``.
 
 With ``scan_mode`` high the synchronizer is bypassed, so that ``rst_n``
-drives the reset directly.
+drives the reset directly, and ``cfg_ready`` rises at the first rising edge
+of ``clk`` after ``rst_n`` rises. ``scan_mode`` also holds the memory enable
+of every SRAM low, so no SRAM is read or written, and the read data register
+of each SRAM keeps the last word read. A TABLE_DATA write is then lost, a
+TABLE_DATA read returns the last table entry read, and TABLE_ADDR steps as
+usual. A frame whose pairs arrive with ``scan_mode`` high leaves the
+profiles of its bank unchanged. A frame processed with ``scan_mode`` high
+takes every X sample from the last word read from the column SRAM of its
+parity, every Y sample from the last word read from its row SRAM and every
+table entry from the last entry read, and its record is computed from these
+with the frame's own mean and threshold. ``scan_mode`` must not change while
+a pair, a packet or the processing of a frame is in flight.
 
 8. Pin order
 ============

@@ -7,6 +7,7 @@
 import argparse
 import math
 import sys
+import textwrap
 from dataclasses import dataclass, replace
 from pathlib import Path
 
@@ -149,6 +150,33 @@ CASES = [
 ]
 
 
+# A uniform frame with one brighter pixel has one nonzero sample on each axis,
+# so every correlation is a single table value and candidates tie in the pick.
+@dataclass
+class Spot:
+    purpose: str
+    level: int
+    row: int
+    column: int
+    step: int
+
+
+SPOTS = [
+    Spot("uniform, one pixel one step brighter, tied candidates on both axes",
+         300, 65, 131, 1),
+]
+
+
+def render_spot(spot):
+    image = np.full((model.FRAME_SIZE, model.FRAME_SIZE), spot.level, dtype=np.int64)
+    image[spot.row, spot.column] += spot.step
+    return image
+
+
+def spot_threshold(spot):
+    return spot.level * model.FRAME_SIZE
+
+
 # ==============================================================================
 # Midpoint search
 # ==============================================================================
@@ -213,12 +241,10 @@ def check_case(number, case, result):
         raise SystemExit(f"frame {number:02d}: " + ", ".join(failures))
 
 
-def corrupt_table(result):
-    # Clear the valid bit of the X centre entry and shift the Y upper entry by three lines
-    table = list(TABLE)
-    table[result.x.W0] &= ~model.ENTRY_VALID
-    table[result.y.WP] = model.ENTRY_VALID | ((table[result.y.WP] + 3) & model.INDEX_MASK)
-    return table, {result.x.W0, result.y.WP}
+def check_spot(number, result):
+    for name, axis in (("X", result.x), ("Y", result.y)):
+        if axis.magnitudes.count(max(axis.magnitudes)) < 2:
+            raise SystemExit(f"frame {number:02d}: no tie at the top of the {name} bin pick")
 
 
 def lookups(result):
@@ -226,14 +252,139 @@ def lookups(result):
 
 
 # ==============================================================================
+# Threshold edges
+# ==============================================================================
+
+EDGE_FRAME = 2
+
+
+def edge_threshold(axis, nominal):
+    # area = S - n * TH is 1 to n at TH = floor((S - 1) / n) and at most 0 one
+    # unit higher. An even edge makes every threshold bit matter at TH or TH + 1.
+    best = None
+    for window in range(1, 10):
+        samples = [n for n in range(model.FRAME_SIZE) if axis.windows[n] == window]
+        if not samples:
+            continue
+        edge = (sum(axis.profile[n] for n in samples) - 1) // len(samples)
+        if edge % 2 == 0 and (best is None or abs(edge - nominal) < abs(best[1] - nominal)):
+            best = (window, edge, len(samples))
+    if best is None:
+        raise SystemExit(f"frame {EDGE_FRAME:02d}: no window with an even edge threshold")
+    return best
+
+
+def edge_settings(frame, black_level, nominal):
+    settings = []
+    reference = model.process_frame(frame, black_level, nominal, TABLE, True)
+    for name in ("x", "y"):
+        window, edge, count = edge_threshold(getattr(reference, name), nominal)
+        above = model.process_frame(frame, black_level, edge, TABLE, True)
+        below = model.process_frame(frame, black_level, edge + 1, TABLE, True)
+        if getattr(above, name).bits[window] != 1 or getattr(below, name).bits[window] != 0:
+            raise SystemExit(f"frame {EDGE_FRAME:02d}: {name.upper()} window {window} does not flip at {edge}")
+        if above.record == below.record:
+            raise SystemExit(f"frame {EDGE_FRAME:02d}: {name.upper()} edge leaves the record unchanged")
+        settings.append((name.upper(), window, count, edge, above, below))
+    return settings
+
+
+# ==============================================================================
+# Corrupted tables
+# ==============================================================================
+
+def moved(entry):
+    return model.ENTRY_VALID | ((entry + 3) & model.INDEX_MASK)
+
+
+def cleared(entry):
+    return entry & ~model.ENTRY_VALID
+
+
+# Each variant changes one X and one Y entry, so that E0, EM and EP of both
+# axes are each corrupted once over the three variants
+CORRUPTIONS = [
+    (("x", "W0", cleared), ("y", "WP", moved)),
+    (("x", "WM", moved), ("y", "W0", moved)),
+    (("x", "WP", cleared), ("y", "WM", cleared)),
+]
+
+WINDOW_NAMES = {"W0": "centre", "WM": "lower", "WP": "upper"}
+CHANGE_NAMES = {cleared: "valid bit cleared", moved: "moved by three lines"}
+
+
+def corrupt_tables(result):
+    tables = []
+    for changes in CORRUPTIONS:
+        table = list(TABLE)
+        addresses = set()
+        for axis_name, window_name, change in changes:
+            address = getattr(getattr(result, axis_name), window_name)
+            table[address] = change(table[address])
+            addresses.add(address)
+        tables.append((table, addresses, changes))
+    return tables
+
+
+def check_corruption(changes, clean, broken):
+    for axis_name in ("x", "y"):
+        (window_name, change), = [(w, c) for a, w, c in changes if a == axis_name]
+        axis = getattr(broken, axis_name)
+        invalid = window_name == "W0" and change is cleared
+        position_moves = window_name == "W0" and change is moved
+        if axis.invalid != invalid or axis.mismatch == invalid:
+            raise SystemExit(f"corrupted {axis_name.upper()} {window_name} entry does not give the intended flags")
+        if (axis.POS != getattr(clean, axis_name).POS) != position_moves:
+            raise SystemExit(f"corrupted {axis_name.upper()} {window_name} entry moves the position unexpectedly")
+
+
+# ==============================================================================
+# Scan mode
+# ==============================================================================
+
+# Profile sources: the frame's own, the profiles that an earlier frame left in
+# the bank (a frame filled while scan_mode is high), or the last words read
+# from the bank's SRAMs while an earlier frame was processed (a frame processed
+# while scan_mode is high)
+SOURCE_OWN  = 0x00
+SOURCE_BANK = 0x80
+SOURCE_READ = 0x40
+
+# (frame whose pairs are sent, source kind, frame whose profiles are in the
+# bank, table state). A frame processed with scan_mode high would take every
+# table entry from the table's last read word, so it runs with the table not
+# loaded.
+SCAN_CASES = [
+    (3, SOURCE_BANK, 1, 1),
+    (5, SOURCE_READ, 1, 0),
+]
+
+
+def record_from_profiles(column, row, mean, threshold_value, table_loaded):
+    x = model.process_axis(column, mean, threshold_value, TABLE, table_loaded)
+    y = model.process_axis(row, mean, threshold_value, TABLE, table_loaded)
+    return model.pack_record(x, y, model.pack_status(x, y, not table_loaded))
+
+
+def scan_record(kind, own, earlier, threshold_value, table_loaded):
+    if kind == SOURCE_BANK:
+        column, row = earlier.column_profile, earlier.row_profile
+    else:
+        column = [earlier.column_profile[254 + n % 2] for n in range(model.FRAME_SIZE)]
+        row = [earlier.row_profile[255]] * model.FRAME_SIZE
+    return record_from_profiles(column, row, own.mean, threshold_value, table_loaded)
+
+
+# ==============================================================================
 # Output
 # ==============================================================================
 
-def expected_line(number, table_loaded, black_level, threshold_value, record):
+def expected_line(number, table_state, black_level, threshold_value, record, source=SOURCE_OWN):
     value = ((number << 136)
-             | (int(table_loaded) << 132)
+             | (table_state << 132)
              | (black_level << 122)
              | (threshold_value << 104)
+             | (source << 96)
              | record)
     return f"{value:036x}"
 
@@ -251,19 +402,38 @@ def table_rows(rows, widths):
     return "\n".join(lines)
 
 
-def write_readme(path, frames, extras):
+def write_readme(path, frames, extras, edges, corruptions, scans):
     frame_table = table_rows(
         [("Frame", "Pitch X", "Pitch Y", "Position X", "Position Y", "BL", "TH", "Purpose")]
-        + [(f"{number:02d}", f"{case.pitch_x:.2f}", f"{case.pitch_y:.2f}",
-            f"{case.position_x:.4f}", f"{case.position_y:.4f}",
-            str(black_level), str(threshold_value), case.purpose)
-           for number, case, black_level, threshold_value in frames],
+        + [(f"{number:02d}", pitch_x, pitch_y, position_x, position_y,
+            str(black_level), str(threshold_value), purpose)
+           for number, pitch_x, pitch_y, position_x, position_y, black_level, threshold_value, purpose in frames],
         (5, 7, 7, 10, 10, 4, 6, 56))
     extra_table = table_rows(
         [("Frame", "BL", "TH", "Status")]
         + [(f"{number:02d}", str(black_level), str(threshold_value), f"0x{status:04x}")
            for number, black_level, threshold_value, status in extras],
         (5, 4, 6, 6))
+    edge_table = table_rows(
+        [("Axis", "Window", "Samples", "TH")]
+        + [(axis_name, str(window), str(count), str(edge)) for axis_name, window, count, edge, _, _ in edges],
+        (4, 6, 7, 6))
+    corruption_table = table_rows(
+        [("Table", "X entry", "Y entry", "Status")]
+        + [(str(state), x_text, y_text, f"0x{status:04x}") for state, x_text, y_text, status in corruptions],
+        (5, 30, 30, 6))
+    spot_text = "\n\n".join(
+        textwrap.fill(f"Frame {number:02d} is not an image of the scale. It is uniform at level {spot.level}, "
+                      f"except that the pixel at row {spot.row}, column {spot.column} is raised by {spot.step}. "
+                      "Each axis then has one nonzero sample, so every correlation is a single table value "
+                      "and the bin pick ties at the top on both axes. Its threshold is the profile of a "
+                      "uniform line.", 78)
+        for number, spot in enumerate(SPOTS, len(CASES)))
+    scan_table = table_rows(
+        [("Frame", "Source", "Table", "Status")]
+        + [(f"{number:02d}", f"0x{kind | earlier:02x}", str(table_state), f"0x{status:04x}")
+           for number, kind, earlier, table_state, status in scans],
+        (5, 6, 5, 6))
 
     path.write_text(f"""\
 .. {HEADER}
@@ -279,8 +449,8 @@ edited. They are regenerated from the repository root with
 
    python3 model/gen_cases.py
 
-Every frame is a synthetic image of the scale. Vertical lines along X and
-horizontal lines along Y are one per period, and the width of each line
+Every scale frame is a synthetic image of the scale. Vertical lines along X
+and horizontal lines along Y are one per period, and the width of each line
 carries one bit of the order-9 de Bruijn sequence (2/3 of a period for 1,
 1/3 for 0). A line's index is its place in the sequence, so it rises with the
 pixel index. Lines are brighter than gaps, and a crossing is as bright as a
@@ -295,7 +465,7 @@ between the mean profile of a narrow and of a wide line period, each taken
 from the axis with less margin. Where both axes have the same gap level, this
 is halfway between the profile of a line and of a gap.
 
-The generator stops, and writes nothing, if a frame decodes more than
+The generator stops, and writes nothing, if a scale frame decodes more than
 {POSITION_TOLERANCE} periods from its true position or more than {PITCH_TOLERANCE} pixels from its true
 pitch, or raises a flag that it was not built to raise.
 
@@ -310,31 +480,39 @@ File                    Contents
 ======================  ===========================================================
 frame_NN.hex            32,768 pixel pairs in raster order, ``pix_data[19:0]``
 table.hex               512 inverse-table entries, address 0 first
-table_corrupt.hex       the same table with two entries changed
-expected.hex            expected records with ``table.hex`` loaded, or none
-expected_corrupt.hex    expected record of frame 00 with ``table_corrupt.hex``
+table_corrupt.hex       three corrupted tables of 512 entries, table 2 first
+expected.hex            expected records
 cases.txt               true pitch and position, settings and decoding error
 ======================  ===========================================================
 
-Each line of ``expected.hex`` and ``expected_corrupt.hex`` has 36 hex digits,
-laid out as below. Status bits 7 (dropped), 8 (truncated) and 13:9
-(sequence) are 0 in the file, and the testbench fills them from its own run.
+Each line of ``expected.hex`` has 36 hex digits, laid out as below. Status
+bits 7 (dropped), 8 (truncated) and 13:9 (sequence) are 0 in the file, and
+the testbench fills them from its own run.
 
 =========  ===========================================================
 Bits       Field
 =========  ===========================================================
 143:136    frame number
-135:132    table loaded (0 or 1)
+135:132    table: 0 not loaded, 1 ``table.hex``, 2 to 4 corrupted
 131:122    black level
 121:104    threshold
-103:96     0
+103:96     profile source (below)
 95:0       record
 =========  ===========================================================
 
-The corrupted table clears the valid bit of the entry for frame 00's X
-centre window and moves the entry for its Y upper window by three lines, so
-frame 00 reports an invalid X window and a Y mismatch. No other frame reads
-either entry, and every other frame gives the same record with either table.
+The profile source is 0x00 for a record computed from the frame's own
+profiles. While ``scan_mode`` is high no SRAM is read or written, and the
+other sources give the record of a frame that met this. It is computed from
+the frame's own total and threshold and from the profiles of frame NN, which
+last filled the frame's bank:
+
+* 0x80 + NN, a frame filled while ``scan_mode`` is high and processed after
+  it has fallen. It reads the profiles of frame NN.
+* 0x40 + NN, a frame filled and processed while ``scan_mode`` is high, after
+  frame NN's profiles were last processed from the bank. Each SRAM returns
+  the last word read from it, so every even X sample is sample 254 of frame
+  NN's X profile, every odd X sample is its sample 255, and every Y sample is
+  sample 255 of its Y profile.
 
 Frames
 ======
@@ -345,11 +523,45 @@ table not loaded.
 
 {frame_table}
 
+{spot_text}
+
 Frame {extras[0][0]:02d} has three more lines with the table loaded, for the settings below.
 The mixed pairs give the records of a frame that starts between a write of
 the black level and a write of the threshold.
 
 {extra_table}
+
+Threshold edges
+===============
+
+Frame {EDGE_FRAME:02d} has four more lines with the table loaded, at thresholds where one
+line window changes its bit. At the edge threshold TH the window's area is 1
+to n (its sample count), and at TH + 1 it is at most 0. TH is even, so a
+threshold that is wrong in any one bit changes the record at TH or at TH + 1,
+and so does a profile sum of the window that is off by more than the area's
+margin. Each edge below gives a line at TH and then one at TH + 1, in the
+order listed.
+
+{edge_table}
+
+Corrupted tables
+================
+
+Each corrupted table changes two entries that frame 00 reads, as listed
+below, so that the centre, lower and upper entries of both axes are each
+corrupted once. No other frame reads a changed entry.
+
+{corruption_table}
+
+Scan mode
+=========
+
+The scan-mode lines are listed below. Each uses the first settings of its
+frame and of the earlier frame. A frame processed while ``scan_mode`` is high
+would take every table entry from the table's last read word, so its line is
+for the table not loaded.
+
+{scan_table}
 """)
 
 
@@ -361,8 +573,11 @@ def generate(output):
     summary = []
     frames = []
     extras = []
+    edges = []
     used = {}
-    first_results = []
+    first_results = {}
+
+    # Scale frames
     for number, case in enumerate(cases):
         frame = render(case)
         files[f"frame_{number:02d}.hex"] = [f"{word:05x}" for word in model.pairs_from_frame(frame)]
@@ -376,7 +591,7 @@ def generate(output):
         for black_level, threshold_value in settings:
             result = model.process_frame(frame, black_level, threshold_value, TABLE, True)
             results.append(result)
-            expected.append(expected_line(number, True, black_level, threshold_value, result.record))
+            expected.append(expected_line(number, 1, black_level, threshold_value, result.record))
             used.setdefault(number, set()).update(lookups(result))
         check_case(number, case, results[0])
         if case.other_black_level is not None:
@@ -385,11 +600,18 @@ def generate(output):
             extras.append((number, black_level, threshold_value, result.status))
 
         black_level, threshold_value = settings[0]
+        if number == EDGE_FRAME:
+            edges = edge_settings(frame, black_level, threshold_value)
+            for _, _, _, edge, above, below in edges:
+                expected.append(expected_line(number, 1, black_level, edge, above.record))
+                expected.append(expected_line(number, 1, black_level, edge + 1, below.record))
+                used[number].update(lookups(above) | lookups(below))
+
         unloaded = model.process_frame(frame, black_level, threshold_value, TABLE, False)
-        expected.append(expected_line(number, False, black_level, threshold_value, unloaded.record))
+        expected.append(expected_line(number, 0, black_level, threshold_value, unloaded.record))
 
         first = results[0]
-        first_results.append((frame, black_level, threshold_value, first))
+        first_results[number] = (frame, black_level, threshold_value, first)
         summary.append(
             f"{number:02d}  {case.pitch_x:6.2f}  {case.pitch_y:6.2f}  "
             f"{case.position_x:9.4f}  {case.position_y:9.4f}  "
@@ -397,22 +619,58 @@ def generate(output):
             f"{position_error(first.x.POS, case.position_x):+.4f}  "
             f"{position_error(first.y.POS, case.position_y):+.4f}  "
             f"{first.x.ADJ:+d}  {first.y.ADJ:+d}  {case.purpose}")
-        frames.append((number, case, black_level, threshold_value))
+        frames.append((number, f"{case.pitch_x:.2f}", f"{case.pitch_y:.2f}",
+                       f"{case.position_x:.4f}", f"{case.position_y:.4f}",
+                       black_level, threshold_value, case.purpose))
 
-    # Corrupted table
+    # Uniform frames
+    for number, spot in enumerate(SPOTS, len(cases)):
+        frame = render_spot(spot)
+        files[f"frame_{number:02d}.hex"] = [f"{word:05x}" for word in model.pairs_from_frame(frame)]
+        threshold_value = spot_threshold(spot)
+        result = model.process_frame(frame, 0, threshold_value, TABLE, True)
+        check_spot(number, result)
+        unloaded = model.process_frame(frame, 0, threshold_value, TABLE, False)
+        expected.append(expected_line(number, 1, 0, threshold_value, result.record))
+        expected.append(expected_line(number, 0, 0, threshold_value, unloaded.record))
+        used[number] = lookups(result)
+        first_results[number] = (frame, 0, threshold_value, result)
+        summary.append(f"{number:02d}  {'-':>6}  {'-':>6}  {'-':>9}  {'-':>9}  "
+                       f"{0:4d}  {threshold_value:6d}  {'-':>7}  {'-':>7}  "
+                       f"{result.x.ADJ:+d}  {result.y.ADJ:+d}  {spot.purpose}")
+        frames.append((number, "-", "-", "-", "-", 0, threshold_value, spot.purpose))
+
+    # Corrupted tables, for frame 00
     frame, black_level, threshold_value, clean = first_results[0]
-    table, changed = corrupt_table(clean)
-    for number, addresses in used.items():
-        if number != 0 and addresses & changed:
-            raise SystemExit(f"frame {number:02d} reads a corrupted table entry")
-    broken = model.process_frame(frame, black_level, threshold_value, table, True)
-    if not (broken.x.invalid and not broken.x.mismatch and broken.y.mismatch and not broken.y.invalid):
-        raise SystemExit("corrupted table does not give the intended flags")
+    corruptions = []
+    corrupted = []
+    for state, (table, changed, changes) in enumerate(corrupt_tables(clean), 2):
+        for number, addresses in used.items():
+            if number != 0 and addresses & changed:
+                raise SystemExit(f"frame {number:02d} reads a corrupted table entry")
+        broken = model.process_frame(frame, black_level, threshold_value, table, True)
+        check_corruption(changes, clean, broken)
+        expected.append(expected_line(0, state, black_level, threshold_value, broken.record))
+        corrupted += table
+        x_text, y_text = (f"{WINDOW_NAMES[window]}, {CHANGE_NAMES[change]}" for _, window, change in changes)
+        corruptions.append((state, x_text, y_text, broken.status))
+
+    # Scan mode
+    scans = []
+    for number, kind, earlier_number, table_state in SCAN_CASES:
+        frame, black_level, threshold_value, own = first_results[number]
+        earlier = first_results[earlier_number][3]
+        normal = model.process_frame(frame, black_level, threshold_value, TABLE, table_state == 1)
+        record = scan_record(kind, own, earlier, threshold_value, table_state == 1)
+        if record == normal.record:
+            raise SystemExit(f"frame {number:02d}: scan-mode record equals the normal one")
+        expected.append(expected_line(number, table_state, black_level, threshold_value, record,
+                                      kind | earlier_number))
+        scans.append((number, kind, earlier_number, table_state, record & 0x3FFF))
 
     files["table.hex"] = [f"{entry:04x}" for entry in TABLE]
-    files["table_corrupt.hex"] = [f"{entry:04x}" for entry in table]
+    files["table_corrupt.hex"] = [f"{entry:04x}" for entry in corrupted]
     files["expected.hex"] = expected
-    files["expected_corrupt.hex"] = [expected_line(0, True, black_level, threshold_value, broken.record)]
 
     # Nothing is written until every check has passed
     output.mkdir(parents=True, exist_ok=True)
@@ -422,7 +680,7 @@ def generate(output):
                "err_x    err_y    ADJ    purpose")
     (output / "cases.txt").write_text(
         "\n".join([f"# {HEADER}", "# " + columns] + summary) + "\n")
-    write_readme(output / "README.rst", frames, extras)
+    write_readme(output / "README.rst", frames, extras, edges, corruptions, scans)
     return summary
 
 

@@ -27,25 +27,41 @@ def committed_frame(number):
     return model.frame_from_pairs(words)
 
 
-def committed_expected(name="expected.hex"):
+def committed_expected():
     entries = []
-    for value in read_hex(CASES_FOLDER / name):
+    for value in read_hex(CASES_FOLDER / "expected.hex"):
         entries.append({
-            "frame":        value >> 136,
-            "table_loaded": (value >> 132) & 0xF,
-            "black_level":  (value >> 122) & 0x3FF,
-            "threshold":    (value >> 104) & 0x3FFFF,
-            "padding":      (value >> 96) & 0xFF,
-            "record":       value & ((1 << 96) - 1),
+            "frame":       value >> 136,
+            "table":       (value >> 132) & 0xF,
+            "black_level": (value >> 122) & 0x3FF,
+            "threshold":   (value >> 104) & 0x3FFFF,
+            "source":      (value >> 96) & 0xFF,
+            "record":      value & ((1 << 96) - 1),
         })
     return entries
 
 
-def default_settings(number):
-    for entry in committed_expected():
-        if entry["frame"] == number and entry["table_loaded"] == 1:
-            return entry["black_level"], entry["threshold"]
-    raise AssertionError(f"no expected record for frame {number:02d}")
+def committed_tables():
+    corrupted = read_hex(CASES_FOLDER / "table_corrupt.hex")
+    assert len(corrupted) % 512 == 0
+    tables = [None, read_hex(CASES_FOLDER / "table.hex")]
+    tables += [corrupted[start:start + 512] for start in range(0, len(corrupted), 512)]
+    return tables
+
+
+def default_settings(number, which=0):
+    lines = [entry for entry in committed_expected()
+             if entry["frame"] == number and entry["table"] == 1 and entry["source"] == 0]
+    assert len(lines) > which, f"no expected record {which} for frame {number:02d}"
+    return lines[which]["black_level"], lines[which]["threshold"]
+
+
+def record_of(column, row, total, threshold, table, table_loaded):
+    # The record from given profiles, composed from the model's own steps
+    mean = total >> 8
+    x = model.process_axis(column, mean, threshold, table, table_loaded)
+    y = model.process_axis(row, mean, threshold, table, table_loaded)
+    return model.pack_record(x, y, model.pack_status(x, y, not table_loaded))
 
 
 # ==============================================================================
@@ -226,18 +242,34 @@ def test_table_not_loaded():
 
 def test_expected_records_match_model():
     entries = committed_expected()
-    assert {entry["frame"] for entry in entries} == set(range(len(gen_cases.CASES)))
+    tables = committed_tables()
+    assert {entry["frame"] for entry in entries} == set(range(len(gen_cases.CASES) + len(gen_cases.SPOTS)))
     frames = {}
     for entry in entries:
         number = entry["frame"]
         if number not in frames:
             frames[number] = committed_frame(number)
-        assert entry["padding"] == 0
-        assert entry["table_loaded"] in (0, 1)
-        result = model.process_frame(frames[number], entry["black_level"], entry["threshold"],
-                                     gen_cases.TABLE, entry["table_loaded"] == 1)
-        assert entry["record"] == result.record
+        assert entry["table"] < len(tables)
         assert entry["record"] & 0x3F80 == 0
+        loaded = entry["table"] != 0
+        table = tables[entry["table"]] if loaded else gen_cases.TABLE
+        if entry["source"] == 0:
+            result = model.process_frame(frames[number], entry["black_level"], entry["threshold"], table, loaded)
+            assert entry["record"] == result.record
+            continue
+
+        # Scan-mode lines take the profiles of an earlier frame at its first settings
+        earlier = entry["source"] & 0x3F
+        if earlier not in frames:
+            frames[earlier] = committed_frame(earlier)
+        column, row, _, _ = model.profiles(frames[earlier], default_settings(earlier)[0])
+        _, _, total, _ = model.profiles(frames[number], entry["black_level"])
+        if entry["source"] & 0xC0 == 0x40:
+            column = [column[254 + n % 2] for n in range(256)]
+            row = [row[255]] * 256
+        else:
+            assert entry["source"] & 0xC0 == 0x80
+        assert entry["record"] == record_of(column, row, total, entry["threshold"], table, loaded)
 
 
 def test_adjusted_cases_adjust():
@@ -275,17 +307,53 @@ def test_black_level_case_clips_pixels():
     assert (frame < black_level).mean() > 0.05
 
 
-def test_corrupt_table_case():
-    table = read_hex(CASES_FOLDER / "table_corrupt.hex")
-    changed = [address for address in range(512) if table[address] != gen_cases.TABLE[address]]
-    assert len(changed) == 2
+def test_corrupt_table_cases():
+    tables = committed_tables()
+    assert len(tables) == 5
+    frame = committed_frame(0)
+    settings = default_settings(0)
+    clean = model.process_frame(frame, *settings, gen_cases.TABLE, True)
+    corrupted = set()
+    for state in range(2, len(tables)):
+        table = tables[state]
+        changed = [address for address in range(512) if table[address] != gen_cases.TABLE[address]]
+        assert len(changed) == 2
+        (entry,) = [entry for entry in committed_expected() if entry["table"] == state]
+        assert (entry["frame"], entry["black_level"], entry["threshold"]) == (0, *settings)
+        result = model.process_frame(frame, *settings, table, True)
+        assert entry["record"] == result.record
+        for name in ("x", "y"):
+            axis, reference = getattr(result, name), getattr(clean, name)
+            (window,) = [w for w in ("W0", "WM", "WP") if getattr(reference, w) in changed]
+            corrupted.add((name, window))
+            assert axis.mismatch or axis.invalid
+    assert corrupted == {(name, window) for name in ("x", "y") for window in ("W0", "WM", "WP")}
 
-    (entry,) = committed_expected("expected_corrupt.hex")
-    frame = committed_frame(entry["frame"])
-    result = model.process_frame(frame, entry["black_level"], entry["threshold"], table, True)
-    assert entry["record"] == result.record
-    assert result.x.invalid and not result.x.mismatch
-    assert result.y.mismatch and not result.y.invalid
+
+def test_threshold_edges_flip_one_window():
+    number = gen_cases.EDGE_FRAME
+    frame = committed_frame(number)
+    black_level, nominal = default_settings(number)
+    for which, name in ((1, "x"), (3, "y")):
+        _, edge = default_settings(number, which)
+        assert default_settings(number, which + 1) == (black_level, edge + 1)
+        assert edge % 2 == 0
+        above = getattr(model.process_frame(frame, black_level, edge, gen_cases.TABLE, True), name)
+        below = getattr(model.process_frame(frame, black_level, edge + 1, gen_cases.TABLE, True), name)
+        flipped = [w for w in range(11) if above.bits[w] != below.bits[w]]
+        assert len(flipped) == 1 and above.bits[flipped[0]] == 1
+        assert above.W0 != below.W0 or above.WM != below.WM or above.WP != below.WP
+
+
+def test_uniform_frame_ties_in_the_pick():
+    number = len(gen_cases.CASES)
+    frame = committed_frame(number)
+    result = model.process_frame(frame, *default_settings(number), gen_cases.TABLE, True)
+    for axis in (result.x, result.y):
+        top = max(axis.magnitudes)
+        tied = [k for k, magnitude in enumerate(axis.magnitudes) if magnitude == top]
+        assert len(tied) >= 2 and axis.K == tied[0]
+        assert sum(1 for sample in axis.samples if sample) == 1
 
 
 def test_generator_reproduces_committed_cases(tmp_path):

@@ -15,11 +15,19 @@ module nefyn_apd_tb;
   localparam int FRAME_SLOTS    = 10;
   localparam int EXPECTED_LINES = 64;
   localparam int TABLE_WORDS    = 512;
+  localparam int CORRUPT_TABLES = 3;
   localparam int PRINT_LIMIT    = 40;
+  localparam int LATENCY_BOUND  = 3200;
 
   // Frame starts closer than this to a bank release or a reset release are
-  // outside what the bench can predict, so the runs keep away from them
+  // outside what the bench can predict, so the runs keep away from them. The
+  // same guard applies to scan_mode changes against pairs in flight.
   localparam int GUARD_CYCLES   = 16;
+
+  // Profile sources of an expected record
+  localparam logic [7:0] SOURCE_OWN  = 8'h00;
+  localparam logic [7:0] SOURCE_BANK = 8'h80;
+  localparam logic [7:0] SOURCE_READ = 8'h40;
 
   localparam logic [7:0] OPCODE_READ  = 8'h01;
   localparam logic [7:0] OPCODE_WRITE = 8'h02;
@@ -105,6 +113,8 @@ module nefyn_apd_tb;
     bit          truncated;
     bit          control;
     longint      last_pair;
+    bit          scan_fill;
+    logic [7:0]  source;
   } frame_entry_t;
 
   typedef struct {
@@ -128,9 +138,8 @@ module nefyn_apd_tb;
   logic [20:0]  frame_memory [FRAME_SLOTS * FRAME_PAIRS];
   bit           frame_loaded [FRAME_SLOTS];
   logic [143:0] expected_memory [EXPECTED_LINES];
-  logic [143:0] corrupt_memory [EXPECTED_LINES];
   logic [16:0]  good_table [TABLE_WORDS];
-  logic [16:0]  corrupt_table [TABLE_WORDS];
+  logic [16:0]  corrupt_table [CORRUPT_TABLES * TABLE_WORDS];
 
   // Stimulus settings
   int          res_ready_percent;
@@ -146,6 +155,7 @@ module nefyn_apd_tb;
   int          reset_samples;
   longint      release_cycle;
   bit          ready_after_release;
+  bit          release_scan;
   bit          previous_rsp_valid;
   bit          previous_rsp_ready;
   logic [31:0] previous_rsp_data;
@@ -177,6 +187,16 @@ module nefyn_apd_tb;
   frame_entry_t pending_frames [$];
   int           entered;
   int           record_sequence;
+  longint       last_appear_cycle;
+
+  // Scan mode and the SRAM contents it keeps
+  bit           frame_scan;
+  bit           scan_sampled;
+  longint       scan_change_cycle [$];
+  bit           scan_change_value [$];
+  int           bank_profiles [2];
+  logic [9:0]   bank_black [2];
+  int           bank_reads [2];
 
   // Register model
   bit          control_bit;
@@ -187,6 +207,8 @@ module nefyn_apd_tb;
   logic [8:0]  table_address;
   logic [15:0] table_model [TABLE_WORDS];
   bit          table_known [TABLE_WORDS];
+  logic [15:0] table_last_read;
+  bit          table_last_known;
   bit [1:0]    status_busy_mask;
   bit [1:0]    status_busy_value;
 
@@ -299,14 +321,11 @@ module nefyn_apd_tb;
   task automatic load_reference();
     int lines;
     foreach (expected_memory[index]) expected_memory[index] = '1;
-    foreach (corrupt_memory[index]) corrupt_memory[index] = '1;
     foreach (good_table[index]) good_table[index] = 17'h10000;
     foreach (corrupt_table[index]) corrupt_table[index] = 17'h10000;
 
     if (!file_exists("tests/cases/expected.hex")) error("missing test case file tests/cases/expected.hex");
     else $readmemh("tests/cases/expected.hex", expected_memory);
-    if (!file_exists("tests/cases/expected_corrupt.hex")) error("missing test case file tests/cases/expected_corrupt.hex");
-    else $readmemh("tests/cases/expected_corrupt.hex", corrupt_memory);
     if (!file_exists("tests/cases/table.hex")) error("missing test case file tests/cases/table.hex");
     else $readmemh("tests/cases/table.hex", good_table);
     if (!file_exists("tests/cases/table_corrupt.hex")) error("missing test case file tests/cases/table_corrupt.hex");
@@ -317,22 +336,29 @@ module nefyn_apd_tb;
     if (lines == 0) error("tests/cases/expected.hex holds no record");
     if (expected_memory[EXPECTED_LINES - 1] !== '1) error("tests/cases/expected.hex has more lines than the bench holds");
     for (int index = 0; index < TABLE_WORDS; index++) begin
-      if (good_table[index][16] || corrupt_table[index][16]) begin
-        error($sformatf("a table file holds only %0d entries", index));
+      if (good_table[index][16]) begin
+        error($sformatf("tests/cases/table.hex holds only %0d entries", index));
+        break;
+      end
+    end
+    for (int index = 0; index < CORRUPT_TABLES * TABLE_WORDS; index++) begin
+      if (corrupt_table[index][16]) begin
+        error($sformatf("tests/cases/table_corrupt.hex holds only %0d entries", index));
         break;
       end
     end
   endtask
 
-  // Settings of the frame's nth line with the table loaded
-  task automatic frame_setting(input int number, input int which, output logic [9:0] black, output logic [17:0] threshold);
+  // Settings of the frame's nth line with the table loaded and its own profiles
+  function automatic void frame_setting(input int number, input int which, output logic [9:0] black,
+                                        output logic [17:0] threshold);
     int found;
     found = 0;
     black = '0;
     threshold = '0;
     foreach (expected_memory[index]) begin
       if (expected_memory[index] !== '1 && int'(expected_memory[index][143:136]) == number
-          && expected_memory[index][135:132] == 4'd1) begin
+          && expected_memory[index][135:132] == 4'd1 && expected_memory[index][103:96] == SOURCE_OWN) begin
         if (found == which) begin
           black = expected_memory[index][131:122];
           threshold = expected_memory[index][121:104];
@@ -342,32 +368,36 @@ module nefyn_apd_tb;
       end
     end
     error($sformatf("tests/cases/expected.hex has no setting %0d of frame %02d", which, number));
-  endtask
+  endfunction
 
-  // Table state for a record: 0 not loaded, 1 the table, 2 the corrupted table
+  // Entry of reference table 1 (the table) or 2 to 4 (corrupted)
+  function automatic logic [15:0] reference_entry(input int which, input int address);
+    if (which <= 1) return good_table[address][15:0];
+    return corrupt_table[(which - 2) * TABLE_WORDS + address][15:0];
+  endfunction
+
+  // Table state for a record: 0 not loaded, else the reference table it holds
   function automatic int table_state(input bit control);
-    bit matches_good;
-    bit matches_corrupt;
+    bit same;
     if (!control) return 0;
-    matches_good = 1'b1;
-    matches_corrupt = 1'b1;
-    for (int index = 0; index < TABLE_WORDS; index++) begin
-      if (!table_known[index] || table_model[index] !== good_table[index][15:0]) matches_good = 1'b0;
-      if (!table_known[index] || table_model[index] !== corrupt_table[index][15:0]) matches_corrupt = 1'b0;
+    for (int which = 1; which <= CORRUPT_TABLES + 1; which++) begin
+      same = 1'b1;
+      for (int index = 0; index < TABLE_WORDS; index++)
+        if (!table_known[index] || table_model[index] !== reference_entry(which, index)) same = 1'b0;
+      if (same) return which;
     end
-    if (matches_good) return 1;
-    if (matches_corrupt) return 2;
     return -1;
   endfunction
 
   function automatic bit find_expected(input int number, input int state, input logic [9:0] black,
-                                       input logic [17:0] threshold, output logic [95:0] record);
+                                       input logic [17:0] threshold, input logic [7:0] source,
+                                       output logic [95:0] record);
     logic [143:0] line;
     record = '0;
     for (int index = 0; index < EXPECTED_LINES; index++) begin
-      line = (state == 2) ? corrupt_memory[index] : expected_memory[index];
-      if (line !== '1 && int'(line[143:136]) == number && int'(line[135:132]) == ((state == 0) ? 0 : 1)
-          && line[131:122] == black && line[121:104] == threshold) begin
+      line = expected_memory[index];
+      if (line !== '1 && int'(line[143:136]) == number && int'(line[135:132]) == state
+          && line[131:122] == black && line[121:104] == threshold && line[103:96] == source) begin
         record = line[95:0];
         return 1'b1;
       end
@@ -406,8 +436,16 @@ module nefyn_apd_tb;
       REG_TRUNCATED:   value[15:0] = frames_truncated[15:0];
       REG_TABLE_ADDR:  value[8:0] = table_address;
       REG_TABLE_DATA: begin
-        value[15:0] = table_model[table_address];
-        if (!table_known[table_address]) mask[15:0] = '0;
+        // With scan_mode high the SRAM is not read and its last word returns
+        if (scan_sampled) begin
+          value[15:0] = table_last_read;
+          if (!table_last_known) mask[15:0] = '0;
+        end else begin
+          value[15:0] = table_model[table_address];
+          if (!table_known[table_address]) mask[15:0] = '0;
+          table_last_read = table_model[table_address];
+          table_last_known = table_known[table_address];
+        end
         table_address = table_address + 9'd1;
       end
       default:         value = '0;
@@ -427,8 +465,10 @@ module nefyn_apd_tb;
       end
       REG_TABLE_ADDR: table_address = word[8:0];
       REG_TABLE_DATA: begin
-        table_model[table_address] = word[15:0];
-        table_known[table_address] = 1'b1;
+        if (!scan_sampled) begin
+          table_model[table_address] = word[15:0];
+          table_known[table_address] = 1'b1;
+        end
         table_address = table_address + 9'd1;
         table_words_written++;
       end
@@ -465,6 +505,12 @@ module nefyn_apd_tb;
     threshold_written = -1000;
     table_address = '0;
     foreach (table_known[index]) table_known[index] = 1'b0;
+    table_last_known = 1'b0;
+    last_appear_cycle = -1000000;
+    foreach (bank_profiles[index]) begin
+      bank_profiles[index] = -1;
+      bank_reads[index] = -1;
+    end
     packet_words_left = 0;
     packet_writable = 1'b0;
     responses.delete();
@@ -482,6 +528,8 @@ module nefyn_apd_tb;
       schedule_error("BLACK_LEVEL written within 4 cycles of a frame start");
     if (cycle - threshold_written > 0 && cycle - threshold_written < 4)
       schedule_error("THRESHOLD written within 4 cycles of a frame start");
+    if (scan_change_cycle.size() != 0 && cycle - scan_change_cycle[$] < GUARD_CYCLES)
+      schedule_error("a frame starts right after a scan_mode change");
     frame_starts++;
     last_start_cycle = cycle;
 
@@ -491,6 +539,10 @@ module nefyn_apd_tb;
     if (frame_running && !frame_dropped) begin
       truncated_flag = 1'b1;
       frames_truncated++;
+      if (!frame_scan) begin
+        bank_profiles[frame_bank] = -1;
+        bank_reads[frame_bank] = -1;
+      end
     end else begin
       target = 1 - last_bank;
       if (bank_busy[target]) begin
@@ -508,6 +560,7 @@ module nefyn_apd_tb;
     end
     frame_running = 1'b1;
     frame_pairs = 1;
+    frame_scan = scan_sampled;
     frame_number = drive_frame_number;
     frame_black = black_now;
     frame_threshold = threshold_now;
@@ -528,7 +581,16 @@ module nefyn_apd_tb;
     entry.truncated = truncated_flag;
     entry.control = control_bit;
     entry.last_pair = cycle;
+    entry.scan_fill = frame_scan;
+    entry.source = SOURCE_OWN;
     pending_frames.push_back(entry);
+
+    // A fill with scan_mode high leaves the bank as it was
+    if (!frame_scan) begin
+      bank_profiles[frame_bank] = frame_number;
+      bank_black[frame_bank] = frame_black;
+      bank_reads[frame_bank] = -1;
+    end
     dropped_flag = 1'b0;
     truncated_flag = 1'b0;
   endfunction
@@ -536,6 +598,8 @@ module nefyn_apd_tb;
   function automatic void pixel_step();
     if (!pix_valid) return;
     pairs_sampled++;
+    if (frame_running && !frame_dropped && !pix_sof && scan_sampled != frame_scan)
+      schedule_error("scan_mode changed while a frame was arriving");
     if (pix_sof) begin
       frame_start();
     end else if (frame_running) begin
@@ -631,6 +695,57 @@ module nefyn_apd_tb;
                       entry.packet, entry.index, entry.value, entry.mask, rsp_data));
   endfunction
 
+  // scan_mode as sampled at a past cycle
+  function automatic bit scan_at(input longint when);
+    bit value;
+    value = 1'b0;
+    foreach (scan_change_cycle[index]) if (scan_change_cycle[index] <= when) value = scan_change_value[index];
+    return value;
+  endfunction
+
+  // A frame is processed from its completion, or from the appearance of the
+  // previous record if that is later, until its record is ready, which is
+  // within the latency bound. The SRAMs it reads decide the profiles that its
+  // record is computed from.
+  function automatic logic [7:0] processed_source(input frame_entry_t entry);
+    longint      first;
+    longint      last;
+    bit          scan;
+    logic [7:0]  source;
+    logic [9:0]  black;
+    logic [17:0] threshold;
+    first = (entry.last_pair > last_appear_cycle) ? entry.last_pair : last_appear_cycle;
+    last = (cycle < first + LATENCY_BOUND) ? cycle : first + LATENCY_BOUND;
+    scan = scan_at(first);
+    foreach (scan_change_cycle[index])
+      if (scan_change_cycle[index] > first - GUARD_CYCLES && scan_change_cycle[index] <= last)
+        schedule_error($sformatf("scan_mode changed while frame %02d was processed", entry.number));
+    source = SOURCE_OWN;
+    if (!scan) begin
+      if (entry.scan_fill) begin
+        if (bank_profiles[entry.bank] < 0) begin
+          schedule_error($sformatf("frame %02d found bank %0d with unknown profiles", entry.number, entry.bank));
+        end else begin
+          frame_setting(bank_profiles[entry.bank], 0, black, threshold);
+          if (bank_black[entry.bank] != black)
+            schedule_error($sformatf("bank %0d holds frame %02d with other than its first black level",
+                                     entry.bank, bank_profiles[entry.bank]));
+          source = SOURCE_BANK | 8'(bank_profiles[entry.bank]);
+        end
+      end
+      bank_reads[entry.bank] = bank_profiles[entry.bank];
+      if (entry.control) table_last_known = 1'b0;
+    end else begin
+      if (bank_reads[entry.bank] < 0)
+        schedule_error($sformatf("frame %02d was processed from bank %0d with unknown read words", entry.number, entry.bank));
+      else
+        source = SOURCE_READ | 8'(bank_reads[entry.bank]);
+      if (entry.control)
+        schedule_error($sformatf("frame %02d was processed with scan_mode high and the table loaded", entry.number));
+    end
+    return source;
+  endfunction
+
   function automatic void record_check(input frame_entry_t entry);
     int          state;
     logic [95:0] model_record;
@@ -643,9 +758,9 @@ module nefyn_apd_tb;
       schedule_error($sformatf("the table held neither reference table when frame %02d was decoded", entry.number));
       return;
     end
-    if (!find_expected(entry.number, state, entry.black, entry.threshold, model_record)) begin
-      error($sformatf("no expected record for frame %02d, table state %0d, black level %0d, threshold %0d",
-                      entry.number, state, entry.black, entry.threshold));
+    if (!find_expected(entry.number, state, entry.black, entry.threshold, entry.source, model_record)) begin
+      error($sformatf("no expected record for frame %02d, table state %0d, black level %0d, threshold %0d, source %02h",
+                      entry.number, state, entry.black, entry.threshold, entry.source));
       return;
     end
     expected = model_record;
@@ -659,8 +774,8 @@ module nefyn_apd_tb;
       if (expected[45:30] !== res_data[45:30]) fields = {fields, " x_pitch"};
       if (expected[29:14] !== res_data[29:14]) fields = {fields, " y_pitch"};
       if (expected[13:0] !== res_data[13:0]) fields = {fields, " status"};
-      error($sformatf("record of frame %02d (table %0d, black level %0d, threshold %0d): expected %024h, got %024h, differs in%s",
-                      entry.number, state, entry.black, entry.threshold, expected, res_data, fields));
+      error($sformatf("record of frame %02d (table %0d, black level %0d, threshold %0d, source %02h): expected %024h, got %024h, differs in%s",
+                      entry.number, state, entry.black, entry.threshold, entry.source, expected, res_data, fields));
     end else begin
       records_correct++;
     end
@@ -681,6 +796,8 @@ module nefyn_apd_tb;
           schedule_error("a bank was released right after a frame was refused it");
         latency_last = cycle - entry.last_pair;
         if (latency_last > latency_max) latency_max = latency_last;
+        pending_frames[entered].source = processed_source(entry);
+        last_appear_cycle = cycle;
         frames_entered++;
         entered++;
       end
@@ -698,6 +815,20 @@ module nefyn_apd_tb;
         record_sequence++;
       end
     end
+  endfunction
+
+  // scan_mode may change only while no pair, packet or frame is in flight
+  function automatic void scan_step();
+    if (scan_mode === scan_sampled) return;
+    if (frame_running && !frame_dropped)
+      schedule_error("scan_mode changed while a frame was arriving");
+    if (cycle - last_pair_cycle < GUARD_CYCLES)
+      schedule_error("scan_mode changed right after a frame's last pair");
+    if (responses.size() != 0 || packet_words_left != 0)
+      schedule_error("scan_mode changed during a packet");
+    scan_sampled = scan_mode;
+    scan_change_cycle.push_back(cycle);
+    scan_change_value.push_back(scan_mode);
   endfunction
 
   function automatic void stream_rules();
@@ -731,17 +862,22 @@ module nefyn_apd_tb;
       end else begin
         if (reset_samples > 0) begin
           release_cycle = cycle;
+          release_scan = scan_mode;
           ready_after_release = 1'b0;
           reset_samples = 0;
         end
         if (release_cycle >= 0 && !ready_after_release) begin
           if (cfg_ready) begin
             ready_after_release = 1'b1;
+          end else if (release_scan && cycle - release_cycle >= 2) begin
+            error("cfg_ready did not rise at the first edge after a release with scan_mode high");
+            ready_after_release = 1'b1;
           end else if (cycle - release_cycle >= 5) begin
             error("cfg_ready did not rise within 4 cycles of the reset release");
             ready_after_release = 1'b1;
           end
         end
+        scan_step();
         stream_rules();
         pixel_step();
         config_step();
@@ -794,6 +930,18 @@ module nefyn_apd_tb;
   endtask
 
   task automatic apply_reset(input int length);
+    rst_n = 1'b0;
+    cfg_abort = 1'b1;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    cfg_abort = 1'b0;
+  endtask
+
+  // The same, asserted in the high phase of clk, while every clock gate's
+  // latch is closed
+  task automatic apply_reset_high(input int length);
+    @(posedge clk);
+    #(period_ns / 4.0);
     rst_n = 1'b0;
     cfg_abort = 1'b1;
     wait_cycles(length);
@@ -925,7 +1073,7 @@ module nefyn_apd_tb;
   task automatic load_table(input int which);
     logic [31:0] words [$];
     for (int index = 0; index < TABLE_WORDS; index++)
-      words.push_back({16'd0, (which == 2) ? corrupt_table[index][15:0] : good_table[index][15:0]});
+      words.push_back({16'd0, reference_entry(which, index)});
     write_register(REG_TABLE_ADDR, 32'd0);
     packet_write(REG_TABLE_DATA, words);
   endtask
@@ -1302,6 +1450,24 @@ module nefyn_apd_tb;
       end
     join
     wait_records(2);
+
+    // Minimum length while the correlator reads the Y profile in the
+    // refinement pass, then the next frame as soon as the guard allows. In
+    // frame 09 every sample but one is zero, so a single stray sample shows.
+    write_frame_settings(6, 0);
+    wait_responses();
+    base = records_seen;
+    send_frame(6);
+    wait_until(last_pair_cycle + 2440);
+    apply_reset_high(4);
+    write_frame_settings(9, 0);
+    wait_responses();
+    wait_until(release_cycle + GUARD_CYCLES);
+    send_frame(9);
+    send_idle(1);
+    wait_records(base + 1);
+
+    scan_checks();
   endtask
 
   task automatic test_framing();
@@ -1380,6 +1546,7 @@ module nefyn_apd_tb;
       end
     join
     wait_records(3);
+    threshold_edges();
   endtask
 
   // TABLE_DATA traffic around the decoder's lookups: a whole-table read, a
@@ -1467,20 +1634,134 @@ module nefyn_apd_tb;
   task automatic test_decode();
     int numbers [$];
     int settings [$];
-    numbers = '{4, 5, 6, 7, 0};
-    settings = '{0, 0, 0, 0, 0};
+    numbers = '{4, 5, 6, 7, 9, 0, 0, 0};
+    settings = '{0, 0, 0, 0, 0, 0, 0, 0};
     start_up(1'b1);
     write_frame_settings(numbers[0], settings[0]);
     wait_responses();
     fork
       stream_frames(numbers, settings, 0);
       begin
-        // The corrupted table is loaded while the last frame fills
-        wait_records(4);
-        load_table(2);
+        // Each corrupted table is loaded while a copy of frame 00 fills
+        for (int which = 2; which <= CORRUPT_TABLES + 1; which++) begin
+          wait_records(which + 3);
+          load_table(which);
+        end
       end
     join
-    wait_records(5);
+    wait_records(numbers.size());
+  endtask
+
+  // Frame 02 at the edge thresholds of one X and one Y line window, each X
+  // edge in both banks. A short idle time after each frame lets the decoder
+  // take the frame before the next one starts and latches its settings.
+  task automatic threshold_edges();
+    int numbers [$];
+    int settings [$];
+    int records_base;
+    numbers = '{2, 2, 2, 2, 2, 2};
+    settings = '{1, 2, 2, 1, 3, 4};
+    write_frame_settings(numbers[0], settings[0]);
+    wait_responses();
+    records_base = records_seen;
+    res_ready_percent = 0;
+    fork
+      stream_frames(numbers, settings, 200);
+      begin
+        // The first record waits alone in the output register
+        while (!res_valid) @(negedge clk);
+        wait_cycles(100);
+        res_ready_percent = 100;
+      end
+    join
+    wait_records(records_base + numbers.size());
+  endtask
+
+  // scan_mode high: the reset bypass, the table port, a frame filled and
+  // processed after scan_mode has fallen, and a frame filled and processed
+  // with scan_mode high
+  task automatic set_scan(input bit value);
+    wait_cycles(GUARD_CYCLES);
+    scan_mode = value;
+    wait_cycles(GUARD_CYCLES);
+  endtask
+
+  task automatic scan_checks();
+    int          address;
+    int          base;
+    int          records_base;
+    logic [31:0] words [$];
+
+    // Reset bypass
+    apply_reset(16);
+    wait_cycles(8);
+    set_scan(1'b1);
+    apply_reset(4);
+    set_status_idle();
+    read_all_registers();
+    wait_responses();
+    set_scan(1'b0);
+
+    // Table reads return the last word read, and writes are lost
+    start_up(1'b1);
+    address = random_below(STREAM_TEST, TABLE_WORDS);
+    write_register(REG_TABLE_ADDR, address);
+    packet_read(REG_TABLE_DATA, 1);
+    wait_responses();
+    set_scan(1'b1);
+    address = random_below(STREAM_TEST, TABLE_WORDS);
+    write_register(REG_TABLE_ADDR, address);
+    packet_read(REG_TABLE_DATA, 2);
+    packet_read(REG_TABLE_ADDR, 1);
+    write_register(REG_TABLE_ADDR, address);
+    words.push_back({16'd0, ~good_table[address][15:0]});
+    words.push_back({16'd0, ~good_table[(address + 1) % TABLE_WORDS][15:0]});
+    packet_write(REG_TABLE_DATA, words);
+    packet_read(REG_TABLE_ADDR, 1);
+    wait_responses();
+    set_scan(1'b0);
+    write_register(REG_TABLE_ADDR, address);
+    packet_read(REG_TABLE_DATA, 3);
+    set_status_unknown();
+
+    // Frames 01 and 02 fill the banks. Their records wait, so that frame 03,
+    // filled with scan_mode high, is processed only after scan_mode falls.
+    write_frame_settings(1, 0);
+    wait_responses();
+    res_ready_percent = 0;
+    base = frame_starts;
+    records_base = records_seen;
+    fork
+      begin
+        send_frame(1);
+        send_frame(2);
+        send_idle(LATENCY_BOUND + 800);
+        set_scan(1'b1);
+        send_frame(3);
+        set_scan(1'b0);
+        res_ready_percent = 100;
+        send_idle(100);
+        send_frame(4);
+
+        // Frame 05 is filled and processed with scan_mode high
+        send_idle(LATENCY_BOUND + 800);
+        write_register(REG_CONTROL, 32'd0);
+        set_scan(1'b1);
+        send_frame(5);
+        send_idle(1);
+        wait_records(records_base + 5);
+        set_scan(1'b0);
+      end
+      begin
+        for (int number = 2; number <= 5; number++) begin
+          wait_starts(base + number - 1);
+          wait_until(last_start_cycle + FRAME_PAIRS / 2);
+          write_frame_settings(number, 0);
+        end
+      end
+    join
+    set_status_idle();
+    read_all_registers();
   endtask
 
   // ============================================================================
@@ -1528,6 +1809,11 @@ module nefyn_apd_tb;
     reset_samples = 0;
     release_cycle = -1;
     ready_after_release = 1'b1;
+    release_scan = 1'b0;
+    scan_sampled = 1'b0;
+    frame_scan = 1'b0;
+    scan_change_cycle.delete();
+    scan_change_value.delete();
     previous_rsp_valid = 1'b0;
     previous_rsp_ready = 1'b0;
     previous_rsp_data = '0;
@@ -1585,11 +1871,11 @@ module nefyn_apd_tb;
       "half_rate":    watchdog_cycles = 6 * FRAME_PAIRS;
       "config":       watchdog_cycles = 2 * FRAME_PAIRS;
       "backpressure": watchdog_cycles = 8 * FRAME_PAIRS;
-      "reset":        watchdog_cycles = 6 * FRAME_PAIRS;
+      "reset":        watchdog_cycles = 18 * FRAME_PAIRS;
       "framing":      watchdog_cycles = 6 * FRAME_PAIRS;
-      "settings":     watchdog_cycles = 6 * FRAME_PAIRS;
+      "settings":     watchdog_cycles = 13 * FRAME_PAIRS;
       "table_access": watchdog_cycles = 5 * FRAME_PAIRS;
-      "decode":       watchdog_cycles = 7 * FRAME_PAIRS;
+      "decode":       watchdog_cycles = 10 * FRAME_PAIRS;
       default:        watchdog_cycles = FRAME_PAIRS;
     endcase
 
