@@ -40,6 +40,8 @@ done yet.
 | Gated flip-flops | at least 85% | 97.7% (65 ungated of 2,835), RTL count | 1e37f56, RTL |
 | Idle power | at most 15% of full load | 11.4%, estimate from Liberty, planned sizes | a5e3c27, `scripts/power_estimate.py` |
 | Half-rate power | at most 60% of full load | 55.7%, estimate from Liberty, planned sizes | a5e3c27, `scripts/power_estimate.py` |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 16 of 20 | d7fc38b, `make mutants` in CI |
+| Control outputs after reset, four-state | none unknown | none unknown | d23bb51, `make reset-xcheck` |
 | Scan | 8 chains at 25 MHz | 8 chains of 354 to 355 flip-flops, stitched | 094213a, first placement |
 | Static IR drop | 3% per rail | not yet measured | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -52,9 +54,10 @@ passing bit-exact), the constraints of both modes, and the flow through
 detailed placement with scan, which CI runs.
 
 Open: the clock tree, routing, GDS and the sign-off run of the whole design,
-the routed-netlist power ratios, the scan shift simulation, the four-state
-reset simulation, the TopMetal2 spacing check, coverage and RTL freeze. The
-items that fail now are listed with their figures in `signoff/pending`.
+the routed-netlist power ratios, the scan shift simulation, the TopMetal2
+spacing check, coverage and RTL freeze. `make signoff` has not been run, so
+`signoff/pending` does not exist yet; every check that the CI run makes
+passes.
 
 ## Tools
 
@@ -70,10 +73,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the model tests, the power-estimate consistency check, the testbench
-and mutants under `signoff`, the flow through detailed placement with its
-gates, the floorplan and scan target check, and `signoff run --early` on the
-placed database. It takes about 15 minutes at 8 threads.
+It runs the model tests, the power-estimate consistency check, the
+four-state reset simulation and its failure case, the testbench and mutants
+under `signoff`, the flow through detailed placement with its gates, the
+floorplan and scan target check, and `signoff run --early` on the placed
+database. It took 12 min 19 s at 8 threads on a clean clone of commit
+d7fc38b.
 
 | Target | What it does |
 |---|---|
@@ -81,6 +86,7 @@ placed database. It takes about 15 minutes at 8 threads.
 | `make model-test` | the reference model's own tests |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the testbench and its mutants |
+| `make reset-xcheck` | the four-state reset simulation in Icarus |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow` |
 | `make check-targets` | the floorplan and scan targets on the placed design |
 | `make ci-flow` | placement, target check, flow-gate failure cases and the early sign-off run |
