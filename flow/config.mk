@@ -35,6 +35,7 @@ export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).le
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS              = slow fast
 
 # Synthesis maps against the slow corner, where the clock is closed.
@@ -87,8 +88,19 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/place_check.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(HOOKS_DIR)/cts_macro_clock.tcl
 # Timing repair after the tree runs in the hook, once the SDC has been read
 # again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOKS_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_repair.tcl
+
+# The gaps get plain filler only, because decap cells placed after routing can
+# break spacing to the wires.
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
