@@ -7,6 +7,7 @@ NUM_CORES ?= 8
 SIGNOFF    = signoff run signoff/nefyn_apd.toml
 
 include flow/flow.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := test
 

@@ -17,5 +17,6 @@ Run                        Commit   Stage           WNS (ns)   TNS      Hold (ns
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 trial synthesis, B = 3..6  1e37f56  synthesis       --         --       --          --        --         see trial_synthesis_bins.rst
 first placement, B = 4     094213a  detailed place  +0.337     0        --          --        --         499,056 cells, 1,989,553 die
+placed power, B = 4        094213a  detailed place  --         --       --          --        --         see placed_power.rst
 first route, B = 4         9359790  final, GDS      +0.016     0        -0.048      0         0          549,076 cells, 1,989,553 die
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================

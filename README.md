@@ -26,25 +26,27 @@ the pins on the south edge.
 
 The targets of the specification and the locked limits are listed below with
 the measured figure, the commit and the run that gave it. The block is **not
-signed off**: routing and the sign-off run of the whole design have not been
-done yet.
+signed off**: the sign-off run of the whole design has not been made yet, and
+the first routed layout misses hold by 0.048 ns on two paths.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns | +0.337 ns setup slack, placed, ideal clock | 094213a, first placement |
+| Setup and hold after routing, flow's figures | 0 ns | setup +0.016 ns at slow, hold -0.048 ns at fast (2 endpoints) | 9359790, first route |
 | Frame rate | 32,768 cycles a frame | 32,768 | 094213a, `signoff --only bench`, workload |
 | Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | 094213a, `signoff --only bench`, workload |
 | Dropped pixels at full rate | 0 | 0 | 094213a, `signoff --only bench`, workload |
 | Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 34,395 logic cells (43,256 with buffers) | 094213a, trial synthesis |
 | Outline | 1.6:1, long edge south, 52% | 1,784.16 x 1,115.10 um die, 52.6% | 094213a, first placement |
 | Gated flip-flops | at least 85% | 97.7% (65 ungated of 2,835), RTL count | 1e37f56, RTL |
-| Idle power | at most 15% of full load | 11.4%, estimate from Liberty, planned sizes | a5e3c27, `scripts/power_estimate.py` |
-| Half-rate power | at most 60% of full load | 55.7%, estimate from Liberty, planned sizes | a5e3c27, `scripts/power_estimate.py` |
+| Idle power | at most 15% of full load | 2.9%, estimate on the placed netlist, ideal clocks | 094213a placement, `make power-estimate` |
+| Half-rate power | at most 60% of full load | 53.3%, estimate on the placed netlist, ideal clocks | 094213a placement, `make power-estimate` |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 16 of 20 | d7fc38b, `make mutants` in CI |
 | Control outputs after reset, four-state | none unknown | none unknown | d23bb51, `make reset-xcheck` |
 | Scan | 8 chains at 25 MHz | 8 chains of 354 to 355 flip-flops, stitched | 094213a, first placement |
-| Static IR drop | 3% per rail | not yet measured | |
-| DRC, LVS, antennas | clean | not yet run | |
+| Static IR drop | 3% per rail (36 mV) | VDD 21 mV, VSS 13 mV, flow's own analysis | 9359790, first route |
+| Router violations and antennas | none | 0 and 0, flow's checks | 9359790, first route |
+| DRC and LVS with the kit's decks | clean | not yet run | |
 
 ## Status
 
@@ -53,8 +55,11 @@ model and its test cases, the RTL, the self-checking testbench (ten runs, all
 passing bit-exact), the constraints of both modes, and the flow through
 detailed placement with scan, which CI runs.
 
-Open: the clock tree, routing, GDS and the sign-off run of the whole design,
-the routed-netlist power ratios, the scan shift simulation, the TopMetal2
+A first clock tree, route and GDS exist (`runs/first_route.rst`), but
+`make signoff` does not yet rebuild them from a clean checkout in one run.
+
+Open: the sign-off run of the whole design, the hold misses of the first
+route, the routed-netlist power ratios, the scan shift simulation, the TopMetal2
 spacing check, coverage and RTL freeze. `make signoff` has not been run, so
 `signoff/pending` does not exist yet; every check that the CI run makes
 passes.
@@ -91,6 +96,7 @@ d7fc38b.
 | `make check-targets` | the floorplan and scan targets on the placed design |
 | `make ci-flow` | placement, target check, flow-gate failure cases and the early sign-off run |
 | `make layout-image STAGE=3_place` | the layout picture in `runs/` |
+| `make power-estimate` | power of the placed netlist from the testbench's workload, idle and half_rate runs |
 | `make signoff` | the whole flow and every sign-off check |
 
 ## Documents
