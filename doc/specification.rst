@@ -232,6 +232,14 @@ A window with no sample has bit 0. The raw profile ``P[n]``, not the sample
 (the mean of the profile moves with the code). ``TH`` should be set halfway
 between the profile levels of a line and of a gap.
 
+One threshold serves the whole image, so uneven illumination narrows its
+margin. In 200 random model frames with noise, an illumination slope of 5%
+across the image decoded every frame, while slopes of 10%, 15% and 20% gave
+a wrong or flagged decode in 39, 139 and 190 of them. One threshold also
+serves both axes, and a line crossing is as bright as a line, so the gap
+level of one axis rises with the line fill of the other. The readhead's
+illumination must therefore be flat to within about 5%.
+
 Wide lines carry 1 and narrow lines 0. The three windows are
 
 .. code-block:: none

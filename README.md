@@ -64,6 +64,19 @@ spacing check, coverage and RTL freeze. `make signoff` has not been run, so
 `signoff/pending` does not exist yet; every check that the CI run makes
 passes.
 
+## Known weaknesses
+
+- One programmed threshold serves the whole image and both axes, so the
+  illumination must be flat to within about 5% (specification, section 2.6).
+- Four mutants of the first draw survive, each changing nothing at the ports
+  (`tb/README.rst`).
+- The testbench holds the latency to 3,200 cycles, the bound at BINS = 4.
+- The placed-netlist power estimate probably overstates full load, so its
+  ratios are low (`runs/placed_power.rst`).
+- After the early SRAM clock, the column write into the SRAMs had 0.16 ns of
+  setup slack at global route, and the SRAM capture registers are no longer
+  balanced with the other registers (`runs/first_route.rst`).
+
 ## Tools
 
 The project needs the installed `signoff` command (1.6d), which is its
