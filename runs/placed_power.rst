@@ -20,13 +20,13 @@ unrelated and gave a half-rate share of 23.5%.
 
 The windows and figures are listed below, in mW.
 
-==========  ===================================  ======  =====  ====  =====  ======
-Run         Window                               Total   Cells  Seq   Comb   Macros
-==========  ===================================  ======  =====  ====  =====  ======
-workload    frames 1 to 3, 98,304 cycles         27.331  12.687 4.172 8.306  14.645
-idle        one frame time, no traffic           0.372   0.371  0.343 0.004  0.001
-half_rate   two frames with their gaps, 131,072  14.100  6.760  2.341 4.301  7.340
-==========  ===================================  ======  =====  ====  =====  ======
+=========  ==========================================  ======  ======  =====  =====  ======
+Run        Window                                      Total   Cells   Seq    Comb   Macros
+=========  ==========================================  ======  ======  =====  =====  ======
+workload   frames 1 to 3, 98,304 cycles                27.331  12.687  4.172  8.306  14.645
+idle       one frame time, no traffic                  0.372   0.371   0.343  0.004  0.001
+half_rate  two frames with their gaps, 131,072 cycles  14.100  6.760   2.341  4.301  7.340
+=========  ==========================================  ======  ======  =====  =====  ======
 
 The script printed:
 
