@@ -8,7 +8,7 @@ Trial synthesis of BINS 3 to 6
 ==============================
 
 The RTL was synthesized with the project's flow settings (ORFS, ``ABC_AREA``
-1, ``SYNTH_ARGS`` -noabc) at each bin count the architecture accepts. Each
+1, ``SYNTH_ARGS`` -noabc) at each bin count the specification accepts. Each
 run used a copy of the RTL with only ``apd_pkg::BINS`` changed, in its own
 build folder, and went on to the floorplan script. The RTL was that of commit
 1e37f56 but for the decoder's last timing edits, which came after these runs.
