@@ -7,7 +7,10 @@ NUM_CORES ?= 8
 SIGNOFF    = signoff run signoff/nefyn_apd.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/power.mk
+include scripts/scan.mk
+include scripts/tm2.mk
 
 .DEFAULT_GOAL := test
 
@@ -27,7 +30,7 @@ model-test:
 # Testbench and mutants
 # ------------------------------------------------------------------------------
 
-.PHONY: bench mutants coverage
+.PHONY: bench mutants coverage ci-signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
@@ -38,6 +41,9 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
 
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -47,16 +53,37 @@ coverage:
 power-estimate-check:
 	python3 scripts/power_estimate.py --check doc/specification.rst
 
-test: model-test power-estimate-check reset-xcheck reset-xcheck-fails mutants ci-flow
+test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacing-fails ci-signoff ci-flow
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-run own-checks final-scan-shift final-power final-tm2-spacing final-targets
 
-signoff: finish
-	$(SIGNOFF)
+# The sign-off command and the project's own checks all run, whatever fails,
+# and the target fails if any of them does.
+SIGNOFF_LAYOUT = $(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/eco/6_final
+
+signoff: eco
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run:
+	$(SIGNOFF) -j $(NUM_CORES)
+
+own-checks: final-scan-shift reset-xcheck final-power final-tm2-spacing final-targets
+
+final-scan-shift:
+	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(SIGNOFF_LAYOUT).v
+
+final-power:
+	$(MAKE) power-routed POWER_FINAL=$(SIGNOFF_LAYOUT)
+
+final-tm2-spacing:
+	$(MAKE) tm2-spacing TM2_GDS=$(SIGNOFF_LAYOUT).gds
+
+final-targets:
+	$(FLOW_CHECK_TARGETS) --placed $(SIGNOFF_LAYOUT).odb
 
 # ------------------------------------------------------------------------------
 # Layout picture of a stage (STAGE = 3_place or 6_final)

@@ -18,7 +18,7 @@ the database of one passing sign-off run, and the Makefile builds them.
 View               Content
 =================  ============================================================
 GDS                layout of the block, with the seven SRAM macros
-LEF abstract       outline, signal pins on Metal2, supply pins on TopMetal1,
+LEF abstract       outline, signal pins on Metal4, supply pins on TopMetal1,
                    obstructions on Metal1 to TopMetal1
 netlist            gate-level Verilog with the scan chains inserted
 constraints        one SDC for each mode, func and shift
@@ -28,9 +28,9 @@ parasitics         SPEF of the routed block
 pin order          the interface definition, section 8
 =================  ============================================================
 
-The planned core is 1,806 x 1,129 um (the specification, section 10.1). The
-figure is an estimate until the trial synthesis, and the outline is fixed at
-RTL freeze.
+The outline, fixed at RTL freeze, is 1,784.16 x 1,115.10 um (1,989,553 um2)
+for the die and 1,747.68 x 1,092.42 um for the core (the specification,
+section 10.1). ``make handoff`` builds the views (section 6).
 
 2. Clock and reset
 ==================
@@ -54,17 +54,17 @@ are held low.
 =========
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps,
-10 um wide, alternating, with a 100 um pitch for each net, over the whole
+3.2 um wide, alternating, with a 50.4 um pitch for each net, over the whole
 core height. The block uses no TopMetal2, so the chip's TopMetal2 can run
 over it. The chip's own TopMetal2 lines must keep the kit's TM2.bR spacing.
 
 The chip feeds the block from its TopMetal2 grid at the crossings with the
 TopMetal1 straps. Horizontal TopMetal2 straps of each net are assumed at most
 200 um apart over the block, so no point of a TopMetal1 strap is more than
-100 um from a feed of its net. The pitch was chosen so that even if one strap
+100 um from a feed of its net. Even if one strap
 carried a whole column SRAM's current (5.9 mA, a read and a write every
-cycle), its drop from the nearest feed would be 5.9 mA x 2.1 mohm/um x
-100 um = 1.25 mV, under 4% of the block's budget. The sign-off's static IR
+cycle), its drop from the nearest feed would be 5.9 mA x 6.6 mohm/um x
+100 um = 3.9 mV, 11% of the block's budget. The sign-off's static IR
 check feeds the nets at these crossings.
 
 Static IR drop is at most 3% of 1.2 V (36 mV) on each rail, inside the block,
@@ -75,10 +75,10 @@ estimate of the specification, section 9, is listed below.
 ============================================  ==========  ==========
 Part of the path                              Current     Drop
 ============================================  ==========  ==========
-TopMetal1 strap, 100 um to the nearest feed   5.9 mA      1.25 mV
+TopMetal1 strap, 100 um to the nearest feed   5.9 mA      3.9 mV
 Metal5 strap over a column SRAM, one of four  1.5 mA      0.14 mV
 Metal1 rails, at ten times the mean density   7 uA        0.03 mV
-total, against the 36 mV budget                           1.4 mV
+total, against the 36 mV budget                           4.1 mV
 ============================================  ==========  ==========
 
 The whole block draws about 14.9 mA at full load (3.3 mW in standard cells
@@ -91,7 +91,7 @@ registers are never gated.
 4. Pins
 =======
 
-Every pin sits on the south edge on Metal2, in the hub's pin order from west
+Every pin sits on the south edge on Metal4, in the hub's pin order from west
 to east, which the interface definition gives in its section 8. The 208 pins
 are spaced 2.0 um apart and span 414 um centred on the edge (the
 specification, section 10.3).
@@ -110,8 +110,8 @@ Ports                                                       Direction  Mode   Bu
 pix_valid, pix_sof, pix_data                                input      func   3.30 ns
 cfg_valid, cfg_data, rsp_ready, res_ready                   input      func   3.75 ns
 cfg_ready, rsp_valid, rsp_data, res_valid, res_data         output     func   3.75 ns
-scan_in                                                     input      shift  10.0 ns
-scan_out                                                    output     shift  10.0 ns
+scan_in                                                     input      shift  12.0 ns
+scan_out                                                    output     shift  12.0 ns
 ==========================================================  =========  =====  ========
 
 Every pixel and configuration input is captured by a flip-flop at the

@@ -855,9 +855,9 @@ The arrangement is sketched below, not to scale.
 10.3 Pins
 ---------
 
-Every pin sits on the south edge on Metal2, in the hub's order from west to
+Every pin sits on the south edge on Metal4, in the hub's order from west to
 east (interface definition, section 8). The 208 pins are placed at a 2.0 um
-pitch, about four Metal2 tracks, and span 414 um centred on the edge. The
+pitch and span 414 um centred on the edge. The
 span lines up with the corridor, so the buses run straight north from the
 port registers to the channel and the table.
 
@@ -871,17 +871,17 @@ TopMetal1 straps, and TopMetal2 is left to the chip.
 Layer      Direction   Use                                      Width    Pitch, each net
 =========  ==========  =======================================  =======  ================
 Metal1     horizontal  cell rails, along the rows               0.44 um  7.56 um
-Metal5     horizontal  straps over the macros and their halos   2.0 um   30 um
-TopMetal1  vertical    straps over the whole core, block pins   10.0 um  100 um
+Metal5     horizontal  straps over the macros and their halos   2.0 um   20 um
+TopMetal1  vertical    straps over the whole core, block pins   3.2 um   50.4 um
 =========  ==========  =======================================  =======  ================
 
 The Metal1 rails connect to the TopMetal1 straps through via stacks where
 they cross. The Metal5 straps connect the macros' Metal4 supply pins
-(``VDD!``, ``VDDARRAY!`` and ``VSS!``) to the TopMetal1 straps. Their 30 um
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) to the TopMetal1 straps. Their 20 um
 pitch is set by the shortest supply pin, the 38.8 um ``VDD!`` segment of the
-single-port macros: a 2 um strap at a 30 um pitch always lands wholly on it,
+single-port macros: a 2 um strap at a 20 um pitch always lands wholly on it,
 whatever the macro's position. Keeping Metal5 straps out of the logic area
-leaves Metal5 free for signals there. Signals route on Metal1 to Metal5. The
+leaves Metal5 free for signals there. Signals route on Metal2 to Metal5. The
 static IR drop and the chip's feed points are given in the integration
 notes.
 

@@ -44,7 +44,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish
+.PHONY: synth floorplan place cts route finish eco
 
 # The synthesis figures are counted without the buffers that ABC inserts,
 # since the floorplan stage removes them.
@@ -73,6 +73,26 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# The ECO repairs the routed block against parasitics extracted at each
+# corner, and is a flow variant of its own, so that the base stays as built.
+FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/eco
+FLOW_ECO_SCRIPTS = $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/eco_extract.tcl
+
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_ECO_SCRIPTS)
+	rm -rf $(FLOW_ECO_RESULTS)
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_0_eco_input.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_0_eco_input.sdc
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_ECO_RESULTS)/6_0_eco_input.odb \
+	    RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $@
+
+eco: finish
+	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk $(FLOW_ECO_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Checks

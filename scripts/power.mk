@@ -1,6 +1,6 @@
 # ==============================================================================
 # power.mk
-# Power estimate of the placed design from testbench activity
+# Power of the layout from testbench activity
 # ==============================================================================
 
 POWER_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -8,10 +8,11 @@ POWER_BUILD   ?= $(POWER_ROOT)/build/power
 POWER_ODB     ?= $(POWER_ROOT)/build/flow/results/ihp-sg13g2/nefyn_apd/base/3_place.odb
 POWER_THREADS  = 4
 POWER_FAULTS   = $(POWER_BUILD)/faults
+POWER_FINAL    = $(POWER_ROOT)/build/flow/results/ihp-sg13g2/nefyn_apd/base/6_final
 
 POWER_REPORT = openroad -no_init -no_splash -threads $(POWER_THREADS) -exit $(POWER_ROOT)/scripts/power_report.tcl
 
-.PHONY: power-activity power-estimate power-estimate-fails
+.PHONY: power-activity power-estimate power-routed power-estimate-fails
 
 # ------------------------------------------------------------------------------
 # Activity and estimate
@@ -24,6 +25,17 @@ power-estimate: power-activity
 	POWER_BUILD=$(POWER_BUILD) POWER_ODB=$(POWER_ODB) $(POWER_REPORT) > $(POWER_BUILD)/power_report.log 2>&1 || \
 	    { grep "^POWER" $(POWER_BUILD)/power_report.log; tail -n 5 $(POWER_BUILD)/power_report.log; exit 1; }
 	cat $(POWER_BUILD)/power_summary.txt
+
+# The routed design with the flow's extracted parasitics, judged against the
+# three power targets.
+power-routed: power-activity
+	rm -rf $(POWER_BUILD)/routed
+	mkdir -p $(POWER_BUILD)/routed
+	for run in workload idle half_rate; do ln -s $(POWER_BUILD)/$$run.vcd $(POWER_BUILD)/routed/$$run.vcd; done
+	POWER_BUILD=$(POWER_BUILD)/routed POWER_ODB=$(POWER_FINAL).odb POWER_SPEF=$(POWER_FINAL).spef \
+	    $(POWER_REPORT) > $(POWER_BUILD)/routed/power_report.log 2>&1 || \
+	    { grep "^POWER" $(POWER_BUILD)/routed/power_report.log; tail -n 5 $(POWER_BUILD)/routed/power_report.log; exit 1; }
+	cat $(POWER_BUILD)/routed/power_summary.txt
 
 # ------------------------------------------------------------------------------
 # Damaged inputs, each of which must stop the estimate

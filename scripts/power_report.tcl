@@ -1,12 +1,13 @@
 # ==============================================================================
 # power_report.tcl
-# Placed-design power of the testbench runs
+# Power of the testbench runs on the layout
 # ==============================================================================
 
 set root      [file normalize [file join [file dirname [info script]] ..]]
 set power_dir [expr {[info exists ::env(POWER_BUILD)] ? $::env(POWER_BUILD) : "$root/build/power"}]
 set odb_file  [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) \
                          : "$root/build/flow/results/ihp-sg13g2/nefyn_apd/base/3_place.odb"}]
+set spef_file [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 set runs      {workload idle half_rate}
 
 proc fail {message} {
@@ -18,7 +19,7 @@ proc fail {message} {
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach file [list $odb_file $root/constraints/nefyn_apd.func.sdc] {
+foreach file [concat $odb_file $spef_file $root/constraints/nefyn_apd.func.sdc] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 foreach run $runs {
@@ -47,8 +48,36 @@ if {[llength [get_clocks clk]] != 1 || abs([get_property [get_clocks clk] period
     fail "clk is not constrained at 8.333 ns"
 }
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+# Parasitics
+# The routed design is judged with the flow's extracted parasitics, and every
+# routed net must carry them. A placed design has only the placement estimate.
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        fail "unreadable parasitic annotation report"
+    }
+
+    # Unused SRAM outputs and the tree's dummy loads drive nothing, so they
+    # have no wire to extract.
+    set loaded {}
+    foreach line [split $annotation \n] {
+        set pin [lindex $line 0]
+        if {[llength $line] != 1 || ![llength [get_pins -quiet $pin]]} continue
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            lappend loaded $pin
+        }
+    }
+    if {[llength $loaded] > 0} {
+        fail "[llength $loaded] loaded drivers without extracted parasitics in $spef_file: [lrange $loaded 0 9]"
+    }
+    puts "Parasitics: $spef_file, $unannotated unloaded drivers without a wire"
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    puts "Parasitics: placement estimate"
+}
 
 set block [ord::get_db_block]
 
@@ -413,10 +442,15 @@ proc say {channel text} {
     puts $channel $text
 }
 
-say $summary "Power of [file tail $odb_file] at typ_1p20V_25C, clk 8.333 ns, parasitics estimated from placement."
+set parasitics_source [expr {$spef_file ne "" ? "parasitics extracted from the routed layout" : "parasitics estimated from placement"}]
+say $summary "Power of [file tail $odb_file] at typ_1p20V_25C, clk 8.333 ns, $parasitics_source."
 say $summary "This is an estimate: only register outputs, gate outputs and named nets take their activity"
 say $summary "from the register-transfer dump, and every other net takes it by propagation through the cells."
-say $summary "Clock is the clock gates alone, since the placed design has no clock tree yet."
+if {[llength [get_cells -quiet clkbuf_*]] == 0} {
+    say $summary "Clock is the clock gates alone, since the design has no clock tree yet."
+} else {
+    say $summary "Clock is the built tree: its ungated branch runs at the clock, and each gated branch follows its gate."
+}
 say $summary ""
 say $summary [format "%-10s %7s %7s %9s %9s %9s %9s %9s %9s %8s" \
     Run Cycles Slices "Total mW" "Cells mW" "Seq mW" "Comb mW" "Clock mW" "Macro mW" Seconds]

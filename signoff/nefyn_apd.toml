@@ -6,14 +6,19 @@
 include = "signoff/nefyn_apd.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; another can be judged with -D flow_build=FOLDER.
+# The layout is the ECO variant, the routed block after its last repair.
+[vars]
+flow_build = "build/flow"
+
 # ------------------------------------------------------------------------------
 # Implementation views
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/nefyn_apd/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/nefyn_apd/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/nefyn_apd/base/6_final.gds"
+synth = "$flow_build/results/ihp-sg13g2/nefyn_apd/base/1_2_yosys.v"
+odb   = "$flow_build/results/ihp-sg13g2/nefyn_apd/eco/6_final.odb"
+gds   = "$flow_build/results/ihp-sg13g2/nefyn_apd/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -91,3 +96,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset, released through the two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[26]", "rsp_data[27]", "rsp_data[28]", "rsp_data[29]", "rsp_data[31]"]
+reason = "no response word sets these bits: status codes reach 0x03, registers end at bit 17, and the ID word has only bits 30 and 24 in its top byte"
