@@ -118,5 +118,4 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_eco_state "after repair, global-route estimate"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -88,6 +88,7 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_f
 	    RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_ECO_RESULTS)/6_0_eco_input.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $@
 
