@@ -74,7 +74,8 @@ signoff-run:
 own-checks: final-scan-shift reset-xcheck final-power final-tm2-spacing final-targets
 
 final-scan-shift:
-	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(SIGNOFF_LAYOUT).v
+	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(SIGNOFF_LAYOUT).v \
+	    SCAN_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/nefyn_apd/base/scan_chains.rpt
 
 final-power:
 	$(MAKE) power-routed POWER_FINAL=$(SIGNOFF_LAYOUT)
@@ -86,17 +87,19 @@ final-targets:
 	$(FLOW_CHECK_TARGETS) --placed $(SIGNOFF_LAYOUT).odb
 
 # ------------------------------------------------------------------------------
-# Layout picture of a stage (STAGE = 3_place or 6_final)
+# Layout picture of a stage (STAGE = 3_place or 6_final, VARIANT = base or eco)
 # ------------------------------------------------------------------------------
 
-STAGE ?= 3_place
+STAGE   ?= 3_place
+VARIANT ?= base
 
 .PHONY: layout-image
 
 layout-image:
-	LAYOUT_ODB=$(FLOW_RESULTS)/$(STAGE).odb LAYOUT_BOXES=$(FLOW_BUILD)/$(STAGE)_boxes.txt \
+	LAYOUT_ODB=$(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/$(VARIANT)/$(STAGE).odb \
+	    LAYOUT_BOXES=$(FLOW_BUILD)/$(VARIANT)_$(STAGE)_boxes.txt \
 	    openroad -no_init -exit flow/layout_boxes.tcl
-	$(PYTHON_EXE) flow/layout_image.py --boxes $(FLOW_BUILD)/$(STAGE)_boxes.txt --png runs/$(STAGE).png
+	$(PYTHON_EXE) flow/layout_image.py --boxes $(FLOW_BUILD)/$(VARIANT)_$(STAGE)_boxes.txt --png runs/$(STAGE).png
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation

@@ -34,8 +34,9 @@ findings, their fixes and the test or run that covers each are listed below.
        and the unit gates, the SRAM gates included, close at idle. The power
        is estimated by unit before the RTL (specification, sections 8.3 and
        9).
-     - bench runs workload, idle and half_rate, and the power-ratio script
-       in ``make signoff``
+     - bench runs workload, idle and half_rate, and the power ratios of the
+       routed netlist with extracted parasitics in the first sign-off run
+       (``runs/first_signoff.rst``), which lists the 65 ungated flip-flops
    * - R2
      - Row SRAMs rotated R90 or R270 turn their Metal4 supply pins
        horizontal, parallel to the Metal5 straps, so no strap reaches them.
@@ -43,7 +44,8 @@ findings, their fixes and the test or run that covers each are listed below.
      - Every macro is placed R0 or MX, and the row SRAMs sit R0 under the
        bottom row of column SRAMs (specification, section 10.2).
      - sign-off macros and grid checks, and scripts/check_targets.py
-       (macro orientation)
+       (macro orientation) on the final layout, in the first sign-off run
+       (``runs/first_signoff.rst``)
    * - R3
      - A threshold written late in frame N applied to record N at full rate
        but not at half rate, while the black level of the same packet first
@@ -93,8 +95,10 @@ findings, their fixes and the test or run that covers each are listed below.
      - low
      - The macros are clocked 0.6 to 0.8 ns early, and the 230 direct
        inputs get delay cells of about 0.3 ns (specification, section 7.3).
-     - sign-off timing, hold at the slow and fast corners after the clock
-       tree
+     - the SRAM clock lead of 0.61 to 0.75 ns at the slow corner in the
+       first route (``runs/first_route.rst``), and sign-off hold at the
+       slow, typical and fast corners after the ECO (``runs/first_eco.rst``
+       and ``runs/first_signoff.rst``)
    * - R9
      - The port count was 209 instead of 208, and the unit sizes added up to
        30,700 cells instead of 29,700.
@@ -109,8 +113,10 @@ findings, their fixes and the test or run that covers each are listed below.
      - low
      - The func mode is operation only, and capture is not timed at speed
        (specification, section 8.1).
-     - the scan shift simulation through every chain, and
-       scripts/check_targets.py (chains)
+     - the scan shift simulation through every chain of the final netlist,
+       which holds ``scan_mode`` high and checks the reset bypass and the
+       memory-enable hold, and scripts/check_targets.py (chains), in the
+       first sign-off run (``runs/first_signoff.rst``)
 
 2. Later review
 ===============

@@ -121,3 +121,47 @@ combinational path runs from an input to an output. ``rst_n`` is asynchronous
 and carries no budget. ``scan_en`` and ``scan_mode`` are constant in each
 mode and carry none either. The reason for the scan budgets is given in the
 specification, section 11.
+
+6. Hand-off views
+=================
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+routed and repaired block (flow variant ``eco``). It runs no flow stage and
+stops, naming the file, if the layout has not been built.
+
+=======================================  ===============================================================  =============
+File                                     Content                                                          Corner
+=======================================  ===============================================================  =============
+nefyn_apd.gds                            layout, with the seven SRAM macros
+nefyn_apd.lef                            abstract: outline, 208 signal pins on Metal4 at the south edge,
+                                         ``VDD`` and ``VSS`` as the TopMetal1 straps, obstructions on
+                                         Metal1 to TopMetal1
+nefyn_apd.v                              netlist with the scan chains, without filler and decap cells
+nefyn_apd.pg.v                           the same netlist with ``VDD`` and ``VSS`` on every cell
+nefyn_apd_slow.spef                      parasitics of the routed block                                   slow
+nefyn_apd_fast.spef                      parasitics of the routed block                                   fast
+nefyn_apd_slow.lib                       timing model of the func mode                                    1.08 V, 125 C
+nefyn_apd_fast.lib                       timing model of the func mode                                    1.32 V, -40 C
+nefyn_apd.func.sdc, nefyn_apd.shift.sdc  constraints of the two modes
+nefyn_apd.manifest                       each view with its source, corner and SHA-256 checksum, and
+                                         the commit it was built from
+=======================================  ===============================================================  =============
+
+The abstract obstructs every layer that the block uses, so the chip routes
+over it on TopMetal2 only. The obstructions are opened by one track pitch
+around each signal pin and exactly over each supply strap, because an
+obstruction over a pin leaves the chip's router no access point. The build
+checks the abstract against the database.
+
+The parasitics are extracted with the kit's rules, which are nominal only,
+and the capacitance is scaled by 1.12 at the slow corner and 0.88 at the
+fast corner, as in sign-off. Each timing model is written in an OpenROAD
+session that holds only its own corner's libraries and parasitics, because
+with both loaded the fast model takes the slow clock-to-output. The models
+are written without ``set_driving_cell`` and ``set_load``, so the chip's
+drivers and loads apply, and they carry the block's clock insertion delay
+but no on-chip variation, which the chip must apply. Scan shift is not
+modelled, so the chip times it on the netlist and SPEF. Five response bits
+(``rsp_data[31]`` and ``rsp_data[29:26]``) are tied low and have no arc.
+Both SDC files source the sign-off tool's ``sdc.tcl`` for the port budgets,
+so that file must be present where the chip reads them.

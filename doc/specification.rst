@@ -796,6 +796,23 @@ core width, square root of 2,037,217 x 1.6                  1,806 um
 core height, 1,806 / 1.6                                    1,129 um
 ==========================================================  ===================
 
+The trial synthesis at BINS = 4 gave 34,395 logic cells, and the outline
+derived from its cell area was fixed at RTL freeze. The frozen outline is
+listed below.
+
+==========================================================  ===================
+Item                                                        Figure
+==========================================================  ===================
+die, width x height                                         1,784.16 x 1,115.10 um
+die area                                                    1,989,553 um2
+core, width x height                                        1,747.68 x 1,092.42 um
+==========================================================  ===================
+
+The RTL is frozen at commit 1e37f56, the last change to ``rtl/``. The first
+full sign-off run found no fault that needs an RTL change. After the freeze,
+an RTL change needs a reason from a report, a review or a failing test,
+given in its commit and its run record.
+
 10.2 Macros
 -----------
 

@@ -64,18 +64,21 @@ endef
 $(HANDOFF_WORK):
 	mkdir -p $@
 
-# A missing source stops the hand-off before any tool runs.
-$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC):
-	@echo "Hand-off source $@ is missing: route and repair the block first (make eco), or point HANDOFF_FLOW_BUILD at a flow build." >&2
-	@exit 1
+# A missing source stops the hand-off before any tool runs. The check is a
+# target of its own, because the flow's rules make the same files.
+handoff-sources:
+	@for file in $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC); do \
+	    test -s $$file || { echo "Hand-off source $$file is missing: route and repair the block first (make eco), or point HANDOFF_FLOW_BUILD at a flow build." >&2; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-fails
+.PHONY: handoff handoff-sources handoff-fails
 
-handoff: $(HANDOFF_DIR)/nefyn_apd.manifest
+handoff: handoff-sources
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK_DIR)/handoff.mk $(HANDOFF_DIR)/nefyn_apd.manifest
 
 HANDOFF_OBS_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 

@@ -1,0 +1,129 @@
+.. ==============================================================================
+.. signoff.rst
+.. Sign-off flow and project checks of nefyn_apd
+.. ==============================================================================
+
+==========================
+nefyn_apd sign-off
+==========================
+
+1. Sign-off run
+===============
+
+The block is signed off by the installed ``signoff`` command on the routed
+layout after its ECO stage, and by the project's own checks of the targets
+that the command does not measure. ``make signoff`` runs both from a clean
+checkout, in the order below, and fails if any of them fails. Only a
+``SIGNOFF PASS`` of the command with every project check passing signs the
+block off.
+
+=====  =========================  ==============================================
+Step   Target                     Content
+=====  =========================  ==============================================
+1      ``finish``                 synthesis, scan, floorplan, placement, clock
+                                  tree, routing, fill and GDS (flow variant
+                                  ``base``)
+2      ``eco``                    timing and slew repair on the routed block
+                                  (flow variant ``eco``), final report and GDS
+3      ``signoff-run``            ``signoff run signoff/nefyn_apd.toml``, every
+                                  group, modes func and shift, slow, typical
+                                  and fast corners
+4      ``own-checks``             scan shift, four-state reset, power ratios,
+                                  TopMetal2 spacing, floorplan and scan targets
+=====  =========================  ==============================================
+
+Steps 3 and 4 run with ``make -k``, so every check runs whatever fails
+before it. The command's items that fail stand in ``signoff/pending`` with
+their figures, and so do the project checks that fail, under keys without a
+colon.
+
+The block is flat. There is no hierarchy below it, so flat timing across a
+hierarchy does not apply, and the block's timing is the command's timing of
+the whole netlist. The SDC sets no clock slew limit
+(``set_max_transition -clock_path``), so the clock tree is held only to the
+Liberty limits, which the command's electrical check covers, and the project
+has no clock slew check of its own.
+
+2. ECO stage
+============
+
+The flow repairs timing against its own parasitic estimates, which read
+more optimistic than the extracted ones: the first routed layout met setup
+by +0.016 ns in the flow and missed it by 0.39 ns in sign-off. The ECO stage
+therefore extracts the routed block with the kit's rules, scales the
+capacitance by 1.12 for the slow corner and by 0.88 for the fast corner,
+reads the project's SDC against the built tree, and repairs slew,
+capacitance, setup and hold with 0.05 ns of margin. Only the new and resized
+cells may move, and only the nets whose pins changed lose their wires and
+are routed again. Antennas are repaired and fill is placed again, and the
+flow's final report and GDS merge run on the result.
+
+3. Project checks
+=================
+
+Each project check is listed below with its target and the damaged input
+on which it is seen to fail.
+
+==========================  =======================  ==================================================
+Check                       Target                   Damaged inputs, each of which must fail
+==========================  =======================  ==================================================
+scan shift                  ``scan-shift``           ``scan-shift-fails``: nine cases, among them a
+                                                     moved scan input, a closed clock gate and a
+                                                     bypassed reset
+four-state reset            ``reset-xcheck``         ``reset-xcheck-fails``: a record-valid flop
+                                                     without reset
+power ratios                ``power-routed``         ``power-estimate-fails``: missing dump or
+                                                     database, dumps that name nothing
+TopMetal2 spacing           ``tm2-spacing``          ``tm2-spacing-fails``: three TM2.bR gaps, a
+                                                     missing or truncated GDS
+floorplan and scan targets  ``check-targets``        ``check-targets-fails``: a rotated SRAM, a pin
+                                                     on the wrong edge
+==========================  =======================  ==================================================
+
+3.1 Scan shift
+--------------
+
+``scripts/scan_chains.py`` traces each chain through the final netlist from
+``scan_in[i]`` to ``scan_out[i]``, through buffers and inverters, and fails
+if a chain breaks, branches, joins another or differs from the flow's chain
+report. Every flip-flop must be on a chain except the two stages of the reset
+synchronizer (the specification, section 11). ``tb/scan_shift_tb.sv`` then
+holds ``scan_mode`` and ``scan_en`` high, resets the block with the clock
+stopped, and shifts 611 bits into all eight chains at once: 32 ones, 32
+zeros, 32 alternating bits and a pseudo-random sequence for each chain. The
+first bits out of each chain must be its reset state, and the rest must
+equal the input of exactly one chain length earlier. An unknown bit fails,
+and so does a memory enable that goes high during the shift.
+
+The simulation runs in Icarus Verilog 13 without delays, on a copy of the
+kit's cell models with 0.1 ns on every flip-flop output, because models that
+switch in zero time lose bits behind a clock tree. It says nothing about
+shift timing, which the command's timing covers in the shift mode.
+
+3.2 Power ratios
+----------------
+
+``scripts/power_report.tcl`` reads the routed database with the flow's
+extracted parasitics, and the value-change dumps of the testbench's
+workload, idle and half_rate runs, at the typical corner. It gives the
+standard-cell power of each run, the idle and half-rate ratios to the full
+load, and the share of flip-flops behind clock gates, and lists the ungated
+flip-flops. Every net with a load must carry extracted parasitics.
+
+3.3 TopMetal2 spacing
+---------------------
+
+The block uses no TopMetal2, which is left to the chip. ``scripts/tm2_spacing.py``
+measures the kit's rule TM2.bR on the final GDS, flattened through every cell
+and macro: two TopMetal2 lines that run side by side for more than 50 um,
+one of them wider than 5 um, must be at least 5 um apart. It fails
+separately if the block holds any TopMetal2 shape. The kit's deck runs this
+rule with shielding on, so it never flags two wide lines closer than 5 um
+(``make tm2-kit-deck`` shows it on the test layout). The project's check
+turns shielding off.
+
+4. Results
+==========
+
+The results are recorded in ``runs/`` with the run that made them, and the
+open items in ``signoff/pending``.

@@ -118,5 +118,6 @@ d7fc38b.
 - `doc/interface.rst`: ports, packets, registers, records, shared resources, reset and pin order
 - `doc/integration.rst`: what the chip top receives and assumes
 - `doc/design_review.rst`: review findings and the test or run that covers each
+- `doc/signoff.rst`: the sign-off run, the ECO stage and the project's own checks
 - `tb/README.rst`: the testbench runs
 - `runs/`: the table of runs and a record of each run that decided something
