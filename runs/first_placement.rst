@@ -3,9 +3,9 @@
 .. First placement of the full design
 .. ==============================================================================
 
-=====================
+======================
 First placement, B = 4
-=====================
+======================
 
 The full design at BINS = 4 was taken through synthesis, floorplan, scan
 replacement, power grid, global placement with scan stitching, resizing and
