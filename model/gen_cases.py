@@ -9,6 +9,7 @@ import math
 import sys
 import textwrap
 from dataclasses import dataclass, replace
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -150,6 +151,10 @@ CASES = [
 ]
 
 
+# ==============================================================================
+# Crafted frames
+# ==============================================================================
+
 # A uniform frame with one brighter pixel has one nonzero sample on each axis,
 # so every correlation is a single table value and candidates tie in the pick.
 @dataclass
@@ -160,21 +165,123 @@ class Spot:
     column: int
     step: int
 
+    def render(self):
+        image = np.full((model.FRAME_SIZE, model.FRAME_SIZE), self.level, dtype=np.int64)
+        image[self.row, self.column] += self.step
+        return image
+
+    def threshold(self):
+        return self.level * model.FRAME_SIZE
+
+    def check(self, number, result):
+        for name, axis in (("X", result.x), ("Y", result.y)):
+            if axis.magnitudes.count(max(axis.magnitudes)) < 2:
+                raise SystemExit(f"frame {number:02d}: no tie at the top of the {name} bin pick")
+
+    def description(self, number):
+        return textwrap.fill(
+            f"Frame {number:02d} is not an image of the scale. It is uniform at level {self.level}, "
+            f"except that the pixel at row {self.row}, column {self.column} is raised by {self.step}. "
+            "Each axis then has one nonzero sample, so every correlation is a single table value "
+            "and the bin pick ties at the top on both axes. Its threshold is the profile of a "
+            "uniform line.", 78)
+
+
+def oscillator_tables(increment):
+    index = [((n * increment) % (1 << 20)) >> 12 for n in range(model.FRAME_SIZE)]
+    return [model.cosine(i) for i in index], [model.sine(i) for i in index]
+
+
+def solve_exact(matrix, vector):
+    size = len(vector)
+    rows = [[Fraction(value) for value in row] + [Fraction(vector[i])] for i, row in enumerate(matrix)]
+    for column in range(size):
+        pivot = next(i for i in range(column, size) if rows[i][column] != 0)
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for i in range(size):
+            if i != column and rows[i][column] != 0:
+                factor = rows[i][column] / rows[column][column]
+                rows[i] = [a - factor * b for a, b in zip(rows[i], rows[column])]
+    return [rows[i][size] / rows[i][i] for i in range(size)]
+
+
+# Only a refined centre phase exactly half a period from the sweep's (DC = +2^20)
+# lets the low bits of CR reach the record, and no image of the scale gets
+# there. The halves of the picked candidate must point in exactly opposite
+# phases and the sweep result must lie a quarter turn off both. The X profile
+# is the least-norm solution for those results, rounded and then corrected by
+# moving single counts between samples of the second half.
+@dataclass
+class Tie:
+    purpose: str
+    candidate: int
+    first_half: tuple
+    sweep: tuple
+    sample_sum: int
+    level: int
+    moves: tuple
+
+    def samples(self):
+        # Rational arithmetic keeps the rounding the same on every machine
+        half = model.HALF_SAMPLES
+        forms = []
+        targets = []
+        for k, increment in enumerate(model.PHASE_INCREMENTS):
+            forms += list(oscillator_tables(increment))
+            targets += list(self.sweep) if k == self.candidate else [0, 0]
+        cosines, sines = oscillator_tables(model.PHASE_INCREMENTS[self.candidate])
+        forms += [cosines[:half] + [0] * half, sines[:half] + [0] * half, [1] * model.FRAME_SIZE]
+        targets += list(self.first_half) + [self.sample_sum]
+
+        gram = [[sum(a * b for a, b in zip(first, second)) for second in forms] for first in forms]
+        weights = solve_exact(gram, targets)
+        samples = [math.floor(sum(w * form[n] for w, form in zip(weights, forms)) + Fraction(1, 2))
+                   for n in range(model.FRAME_SIZE)]
+
+        for raised, lowered in self.moves:
+            samples[raised] += 1
+            samples[lowered] -= 1
+        return samples
+
+    def render(self):
+        # Each column sum is spread over the rows from where the last column's
+        # remainder stopped, so the row profile stays flat to one count.
+        image = np.empty((model.FRAME_SIZE, model.FRAME_SIZE), dtype=np.int64)
+        rows = np.arange(model.FRAME_SIZE)
+        start = 0
+        for column, sample in enumerate(self.samples()):
+            quotient, remainder = divmod(self.level + sample, model.FRAME_SIZE)
+            image[:, column] = quotient + ((rows - start) % model.FRAME_SIZE < remainder)
+            start = (start + remainder) % model.FRAME_SIZE
+        return image
+
+    def threshold(self):
+        return self.level
+
+    def check(self, number, result):
+        x = result.x
+        if x.K != self.candidate or x.DC != 1 << 20 or x.CR & 16 or x.ADJ != 0:
+            raise SystemExit(f"frame {number:02d}: X centre phases are not exactly half a period apart "
+                             f"(K {x.K}, DC {x.DC}, CR {x.CR})")
+
+    def description(self, number):
+        return textwrap.fill(
+            f"Frame {number:02d} is not an image of the scale either. Its column profile is "
+            f"set so that the two halves of candidate {self.candidate} have phases exactly half a turn "
+            "apart and its sweep phase lies a quarter turn from both. The refined and the sweep centre "
+            "phases then differ by exactly half a period (DC = 2^20, ADJ = 0), with CR bit 4 clear, so "
+            "an error of 16 in CR changes the X index. The row profile is flat to one count, and the "
+            "threshold is the profile level.", 78)
+
 
 SPOTS = [
     Spot("uniform, one pixel one step brighter, tied candidates on both axes",
          300, 65, 131, 1),
+    # The sample pairs (raised, lowered) were found by search
+    Tie("crafted X profile, centre phases half a period apart",
+        0, (1971669034, -335441826), (-10129, -59545), 100, 130944,
+        ((139, 133), (139, 133), (139, 132), (139, 132), (128, 131), (132, 129), (139, 129))),
 ]
-
-
-def render_spot(spot):
-    image = np.full((model.FRAME_SIZE, model.FRAME_SIZE), spot.level, dtype=np.int64)
-    image[spot.row, spot.column] += spot.step
-    return image
-
-
-def spot_threshold(spot):
-    return spot.level * model.FRAME_SIZE
 
 
 # ==============================================================================
@@ -239,12 +346,6 @@ def check_case(number, case, result):
             failures.append(f"{name} ADJ {axis.ADJ:+d}, wanted {adjust:+d}")
     if failures:
         raise SystemExit(f"frame {number:02d}: " + ", ".join(failures))
-
-
-def check_spot(number, result):
-    for name, axis in (("X", result.x), ("Y", result.y)):
-        if axis.magnitudes.count(max(axis.magnitudes)) < 2:
-            raise SystemExit(f"frame {number:02d}: no tie at the top of the {name} bin pick")
 
 
 def lookups(result):
@@ -422,13 +523,7 @@ def write_readme(path, frames, extras, edges, corruptions, scans):
         [("Table", "X entry", "Y entry", "Status")]
         + [(str(state), x_text, y_text, f"0x{status:04x}") for state, x_text, y_text, status in corruptions],
         (5, 30, 30, 6))
-    spot_text = "\n\n".join(
-        textwrap.fill(f"Frame {number:02d} is not an image of the scale. It is uniform at level {spot.level}, "
-                      f"except that the pixel at row {spot.row}, column {spot.column} is raised by {spot.step}. "
-                      "Each axis then has one nonzero sample, so every correlation is a single table value "
-                      "and the bin pick ties at the top on both axes. Its threshold is the profile of a "
-                      "uniform line.", 78)
-        for number, spot in enumerate(SPOTS, len(CASES)))
+    spot_text = "\n\n".join(spot.description(number) for number, spot in enumerate(SPOTS, len(CASES)))
     scan_table = table_rows(
         [("Frame", "Source", "Table", "Status")]
         + [(f"{number:02d}", f"0x{kind | earlier:02x}", str(table_state), f"0x{status:04x}")
@@ -623,13 +718,13 @@ def generate(output):
                        f"{case.position_x:.4f}", f"{case.position_y:.4f}",
                        black_level, threshold_value, case.purpose))
 
-    # Uniform frames
+    # Crafted frames
     for number, spot in enumerate(SPOTS, len(cases)):
-        frame = render_spot(spot)
+        frame = spot.render()
         files[f"frame_{number:02d}.hex"] = [f"{word:05x}" for word in model.pairs_from_frame(frame)]
-        threshold_value = spot_threshold(spot)
+        threshold_value = spot.threshold()
         result = model.process_frame(frame, 0, threshold_value, TABLE, True)
-        check_spot(number, result)
+        spot.check(number, result)
         unloaded = model.process_frame(frame, 0, threshold_value, TABLE, False)
         expected.append(expected_line(number, 1, 0, threshold_value, result.record))
         expected.append(expected_line(number, 0, 0, threshold_value, unloaded.record))

@@ -12,7 +12,7 @@ module nefyn_apd_tb;
   // ============================================================================
 
   localparam int FRAME_PAIRS    = 32768;
-  localparam int FRAME_SLOTS    = 10;
+  localparam int FRAME_SLOTS    = 11;
   localparam int EXPECTED_LINES = 64;
   localparam int TABLE_WORDS    = 512;
   localparam int CORRUPT_TABLES = 3;
@@ -1634,8 +1634,8 @@ module nefyn_apd_tb;
   task automatic test_decode();
     int numbers [$];
     int settings [$];
-    numbers = '{4, 5, 6, 7, 9, 0, 0, 0};
-    settings = '{0, 0, 0, 0, 0, 0, 0, 0};
+    numbers = '{4, 5, 6, 7, 9, 10, 0, 0, 0};
+    settings = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
     start_up(1'b1);
     write_frame_settings(numbers[0], settings[0]);
     wait_responses();
@@ -1644,7 +1644,7 @@ module nefyn_apd_tb;
       begin
         // Each corrupted table is loaded while a copy of frame 00 fills
         for (int which = 2; which <= CORRUPT_TABLES + 1; which++) begin
-          wait_records(which + 3);
+          wait_records(which + 4);
           load_table(which);
         end
       end
@@ -1875,7 +1875,7 @@ module nefyn_apd_tb;
       "framing":      watchdog_cycles = 6 * FRAME_PAIRS;
       "settings":     watchdog_cycles = 13 * FRAME_PAIRS;
       "table_access": watchdog_cycles = 5 * FRAME_PAIRS;
-      "decode":       watchdog_cycles = 10 * FRAME_PAIRS;
+      "decode":       watchdog_cycles = 11 * FRAME_PAIRS;
       default:        watchdog_cycles = FRAME_PAIRS;
     endcase
 
