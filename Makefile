@@ -53,7 +53,7 @@ ci-signoff:
 power-estimate-check:
 	python3 scripts/power_estimate.py --check doc/specification.rst
 
-test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacing-fails ci-signoff ci-flow
+test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacing-fails ci-signoff ci-flow power-estimate-fails
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -64,4 +64,5 @@ power-estimate-fails: power-activity
 	$(call power_expect_stop,no_database,$(POWER_FAULTS)/missing.odb,POWER FAIL: cannot read .*missing.odb)
 	$(call power_expect_stop,no_match,,POWER FAIL: .*workload.vcd: no dumped bit names)
 	$(call power_expect_stop,ports_only,,POWER FAIL: workload: only [0-9]* of [0-9]* flip-flops)
+	POWER_SPEF=$(POWER_FAULTS)/missing.spef $(call power_expect_stop,no_parasitics,,POWER FAIL: cannot read .*missing.spef)
 	@echo "power_report.tcl stopped on every damaged input, as it must"
