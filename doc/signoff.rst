@@ -128,6 +128,7 @@ turns shielding off.
 The results are recorded in ``runs/`` with the run that made them. The
 first full run (``runs/first_signoff.rst``) passed every check of the
 design and every project check, and failed only the record check, which had
-no recorded figures yet. The second full run, with the figures recorded, is
-in ``runs/second_signoff.rst``. Items that fail stand in ``signoff/pending``
-with their figures.
+no recorded figures yet. The second full run, with the figures recorded,
+gave ``SIGNOFF PASS`` with every project check passing
+(``runs/second_signoff.rst``). Items that fail stand in ``signoff/pending``
+with their figures, and none does now.

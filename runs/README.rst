@@ -24,4 +24,5 @@ first route, B = 4         9359790  final, GDS      +0.016     0        -0.048  
 first sign-off timing      382bd94  final, GDS      -0.391     -0.98    -0.079      0         0          549,076 cells, 1,989,553 die
 first ECO                  382bd94  ECO, GDS        +0.126     0        +0.051      0         --         549,458 cells, 1,989,553 die
 first sign-off run         55752f0  ECO, GDS        +0.126     0        +0.051      0         0          549,458 cells, 1,989,553 die
+second sign-off run        613f096  ECO, GDS        +0.126     0        +0.051      0         0          549,458 cells, 1,989,553 die
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================

@@ -25,41 +25,45 @@ logic in the south half, next to the pins on the south edge.
 ## Targets and results
 
 The targets of the specification and the locked limits are listed below with
-the measured figure, the commit and the run that gave it. The block is **not
-signed off**: the first full sign-off run passed every check of the design
-and failed only the record check, which had no recorded figures to compare
-with (`runs/first_signoff.rst`).
+the measured figure, the commit and the run that gave it. The block is
+**signed off**: the second full sign-off run, from a clean checkout of
+commit 613f096, gave `SIGNOFF PASS`, and every project check passed
+(`runs/second_signoff.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.126 ns | 55752f0, first sign-off run |
-| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.051 ns | 55752f0, first sign-off run |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | 55752f0, first sign-off run |
-| Frame rate | 32,768 cycles a frame | 32,768 | 55752f0, first sign-off run, bench workload |
-| Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | 55752f0, first sign-off run, bench workload |
-| Dropped pixels at full rate | 0 | 0 | 55752f0, first sign-off run, bench workload |
-| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 34,393 logic cells (43,249 with buffers) | 55752f0, first sign-off run, size |
-| Outline, frozen at RTL freeze | 1.6:1, long edge south, 52% | 1,784.16 x 1,115.10 um die (1,989,553 um2), 52.6% | 55752f0, first sign-off run, target check |
-| Gated flip-flops | at least 85% | 97.7% (65 ungated of 2,835) | 55752f0, first sign-off run, routed power |
-| Idle power | at most 15% of full load | 14.1% | 55752f0, first sign-off run, routed power |
-| Half-rate power | at most 60% of full load | 58.7% | 55752f0, first sign-off run, routed power |
-| Coverage | 90% of lines and branches | 100% of lines, 98.1% of branches | 55752f0, first sign-off run, coverage |
+| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.126 ns | 613f096, second sign-off run |
+| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.051 ns | 613f096, second sign-off run |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | 613f096, second sign-off run |
+| Frame rate | 32,768 cycles a frame | 32,768 | 613f096, second sign-off run, bench workload |
+| Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | 613f096, second sign-off run, bench workload |
+| Dropped pixels at full rate | 0 | 0 | 613f096, second sign-off run, bench workload |
+| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 34,393 logic cells (43,249 with buffers) | 613f096, second sign-off run, size |
+| Outline, frozen at RTL freeze | 1.6:1, long edge south, 52% | 1,784.16 x 1,115.10 um die (1,989,553 um2), 52.6% | 613f096, second sign-off run, target check |
+| Gated flip-flops | at least 85% | 97.7% (65 ungated of 2,835) | 613f096, second sign-off run, routed power |
+| Idle power | at most 15% of full load | 14.1% | 613f096, second sign-off run, routed power |
+| Half-rate power | at most 60% of full load | 58.7% | 613f096, second sign-off run, routed power |
+| Coverage | 90% of lines and branches | 100% of lines, 98.1% of branches | 613f096, second sign-off run, coverage |
 | Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 16 of 20 (26 of 30 before frame 10) | 9de5333, `signoff --only lock,design,bench,coverage,mutants` |
-| Control outputs after reset, four-state | none unknown | none unknown | 55752f0, first sign-off run, `make reset-xcheck` |
-| Scan | 8 chains, shift at 25 MHz | 8 chains of 354 to 355 flip-flops, shifted without a mismatch | 55752f0, first sign-off run, `make scan-shift` |
-| Static IR drop | 3% per rail (36 mV) | 0.058% (0.69 mV), fed at the TopMetal1 pins | 55752f0, first sign-off run, ir |
-| DRC and LVS with the kit's decks | clean | clean (SRAM insides are the kit's) | 55752f0, first sign-off run |
-| TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | 55752f0, first sign-off run, `make tm2-spacing` |
+| Control outputs after reset, four-state | none unknown | none unknown | 613f096, second sign-off run, `make reset-xcheck` |
+| Scan | 8 chains, shift at 25 MHz | 8 chains of 354 to 355 flip-flops, shifted without a mismatch | 613f096, second sign-off run, `make scan-shift` |
+| Static IR drop | 3% per rail (36 mV) | 0.058% (0.69 mV), fed at the TopMetal1 pins | 613f096, second sign-off run, ir |
+| DRC and LVS with the kit's decks | clean | clean (SRAM insides are the kit's) | 613f096, second sign-off run |
+| TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | 613f096, second sign-off run, `make tm2-spacing` |
 
 ## Status
 
-The first full sign-off run (`runs/first_signoff.rst`) rebuilt the block
-from a clean checkout through the ECO to GDS and ran the sign-off command in
-both modes and every project check. Every design check passed at the slow,
-typical and fast corners, and every project check passed. The record check
-failed because `runs/signoff.csv` had no row yet; the figures were then
-recorded from the same build (commit 613f096). No item is pending, so there
-is no `signoff/pending`.
+`make signoff` rebuilt the block from a clean checkout through the ECO to
+GDS and ran the sign-off command in both modes and every project check,
+twice. The first run (`runs/first_signoff.rst`, commit 55752f0) passed every
+check of the design and every project check, and failed only the record
+check, because `runs/signoff.csv` had no row yet. The figures were then
+recorded from the same build, and the second run (`runs/second_signoff.rst`,
+commit 613f096) gave `SIGNOFF PASS` on the same layout, bit for bit, with
+every project check passing. No item is pending, so there is no
+`signoff/pending`. Frame 10 and the power check's new damaged input came
+after that run; the bench, coverage and mutant checks and CI were run again
+on them.
 
 The RTL is frozen at commit 1e37f56. After the freeze, an RTL change needs a
 reason from a report, a review or a failing test, given in its commit and
@@ -112,7 +116,7 @@ commit 0d8ce3f with an empty HOME.
 
 `make signoff` is the sign-off run: it builds the block from the checkout to
 GDS, runs the ECO stage, `signoff run signoff/nefyn_apd.toml` and the
-project's own checks (`doc/signoff.rst`). It took 2 h 49 min at 8
+project's own checks (`doc/signoff.rst`). It took 2 h 52 min at 8
 threads, most of it in the sign-off command's DRC.
 
 | Target | What it does |
