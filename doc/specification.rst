@@ -639,7 +639,7 @@ characterized at -55 C, are used at the fast corner. Scan capture runs with
 ``scan_mode`` high, where the reset bypass and the memory-enable hold act,
 and is not timed at speed.
 
-The clock tree feeds the thirteen root gates of section 8.3 and the ungated
+The clock tree feeds the fifteen root gates of section 8.3 and the ungated
 flip-flops from the root, and each gated branch below its gate. The SRAM
 gates are clocked from the point of the ungated tree that puts their macro
 clock pins 0.6 to 0.8 ns ahead of the mean register arrival at the slow
@@ -663,22 +663,31 @@ internal reset directly, so that the reset is controllable during test.
 8.3 Clock gating
 ----------------
 
-Gating has two levels. Thirteen root gates sit near the clock root: six unit
-gates (front end, correlator, phase unit, decoder, configuration and record)
-and one gate for the clock pin of each SRAM. Register-group gates sit below
+Gating has two levels. Fifteen root gates sit near the clock root: six unit
+gates (front end, correlator, phase unit, decoder, configuration and record),
+two port gates (the pixel pair and the configuration word) and one gate for
+the clock pin of each SRAM. Register-group gates sit below
 the unit gates, one for each bin's operand, product, accumulator and result
 registers, each column lane, the row accumulator, each configuration register
-and the record register. The RTL has 75 gates in all. Every gate is an
+and the record register. The RTL has 77 gates in all. Every gate is an
 apd_clock_gate wrapper around sg13g2_slgcp_1, whose test enable is
 ``scan_en``. At idle every root gate is closed, the SRAM gates included.
 During reset every gate is held open, so that every flip-flop sees a clock
 edge while its reset is asserted, whatever state its gate enable powered up
 in.
 
-Every gate enable is registered one cycle ahead of the cycle that it opens. A
-gate is clocked earlier than the flip-flops below it by the insertion delay of
-its branch, and its setup time at the slow corner is 0.13 to 0.37 ns, so an
-enable computed late in the cycle would miss it.
+Every gate enable is registered one cycle ahead of the cycle that it opens,
+except those of the two port gates. A gate is clocked earlier than the
+flip-flops below it by the insertion delay of its branch, and its setup time
+at the slow corner is 0.13 to 0.37 ns, so an enable computed late in the
+cycle would miss it. The port gates take ``pix_valid`` and ``cfg_valid``
+straight from their pins, because the pair and the word must be captured in
+the cycle in which they are offered. Their enables have no logic and
+arrive within the input budgets of section 12, which leave about 4.6 ns at the
+slow corner, less the gate's earlier clock. Below each port gate the capture
+registers also keep the valid input as their load enable, the register-group
+idiom of the RTL, so that a gate held open in test or reset loads nothing
+new.
 
 Flip-flops left ungated must be clocked at idle, and each costs about 36 fJ a
 cycle with its share of the tree (section 9). They are therefore limited to
@@ -688,20 +697,26 @@ flip-flops of the RTL are listed below.
 =====================================================  =====
 Ungated flip-flops                                     Count
 =====================================================  =====
-port capture of pix_valid, pix_sof and pix_data        22
-port capture of cfg_valid and cfg_data                 33
+port capture of pix_valid and pix_sof                  2
+port capture of cfg_valid                              1
 cfg_ready                                              1
 reset synchronizer                                     2
 enable registers of the six unit gates                 6
 frame hand-over to the correlator (frame_take)         1
-total                                                  65
+total                                                  13
 =====================================================  =====
+
+The pixel pair (20 flip-flops) and the configuration word (32) were ungated
+port-capture registers until the routed power of the release run of commit
+7231453 missed the idle and half-rate targets (section 9.1): they drew
+0.27 mW of the 0.87 mW at idle. They are now behind the two port gates, which
+open in the cycles in which ``pix_valid`` or ``cfg_valid`` is set.
 
 The enable registers of the front-end and configuration gates take
 ``pix_valid``, ``pix_sof`` and ``cfg_valid`` from the port, so they are the
 frame-start and packet-start detection. The total must stay at about 100 or
 below, because the idle target allows about 105 (section 9). The synthesized
-netlist has 2,835 flip-flops, so 97.7% of them are gated, against the 85%
+netlist has 2,835 flip-flops, so 99.5% of them are gated, against the 85%
 required.
 
 8.4 Clock tree
@@ -1044,6 +1059,7 @@ column add to SRAM write        one 18-bit add from the capture register to B_DI
                                 recoding
 40-bit accumulate               parallel-prefix adder                                one cycle
 clock-gate enables              registered a cycle ahead                             one cycle, less the gate's branch delay
+port-gate enables               pix_valid and cfg_valid from the pin (section 8.3)   the input's budget, less the gate's branch delay
 pixel inputs                    registered at the pins                               8.333 - 3.3 - 0.25 = 4.78 ns
 configuration and ready inputs  registered at the pins or output-register enables    8.333 - 3.75 - 0.25 = 4.33 ns
 outputs                         driven from registers at the pins                    8.333 - 3.75 - 0.25 = 4.33 ns

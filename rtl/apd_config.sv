@@ -72,14 +72,31 @@ module apd_config (
 
   logic        word_valid;
   logic [31:0] word;
+  logic        word_clock;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
       word_valid <= cfg_valid & cfg_ready;
-      word       <= cfg_data;
+    end
+  end
+
+  // The word is clocked only while the host offers one, so that a quiet
+  // packet port draws no clock power. It is read only in the cycle after an
+  // accepted transfer, when word_valid is set.
+  apd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      word <= '0;
+    end else if (cfg_valid) begin
+      word <= cfg_data;
     end
   end
 

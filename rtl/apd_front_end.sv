@@ -62,16 +62,33 @@ module apd_front_end (
   logic        pixel_valid;
   logic        pixel_start;
   logic [19:0] pixel_pair;
+  logic        pixel_clock;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pixel_valid <= 1'b0;
       pixel_start <= 1'b0;
-      pixel_pair  <= '0;
     end else begin
       pixel_valid <= pix_valid;
       pixel_start <= pix_valid & pix_sof;
-      pixel_pair  <= pix_data;
+    end
+  end
+
+  // The pair is clocked only while the hub offers one, so that a quiet pixel
+  // port draws no clock power. It is read only in the cycle after a valid
+  // pair, when pixel_valid is set.
+  apd_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pix_valid),
+    .test_enable (scan_en),
+    .gated_clock (pixel_clock)
+  );
+
+  always_ff @(posedge pixel_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pixel_pair <= '0;
+    end else if (pix_valid) begin
+      pixel_pair <= pix_data;
     end
   end
 
