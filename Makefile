@@ -68,15 +68,26 @@ test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacin
 # fails if any of them does.
 SIGNOFF_LAYOUT = $(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/eco/6_final
 
+# Each project check's result is recorded beside the hash of the database
+# that it judged, and the hand-off manifest reads that record.
+OWN_CHECKS = final-scan-shift reset-xcheck final-power final-tm2-spacing final-targets
+
 signoff: eco
-	$(MAKE) -k signoff-run own-checks; status=$$?; \
-	    $(MAKE) handoff handoff-fails || status=1; \
-	    exit $$status
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	echo "database $$(sha256sum $(SIGNOFF_LAYOUT).odb | cut -d' ' -f1)" > $(OWN_CHECKS_STATUS).part; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) $$check; then result=pass; else result=fail; status=1; fi; \
+	    echo "$$check $$result" >> $(OWN_CHECKS_STATUS).part; \
+	done; \
+	mv $(OWN_CHECKS_STATUS).part $(OWN_CHECKS_STATUS); \
+	$(MAKE) handoff handoff-fails || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) -j $(NUM_CORES)
 
-own-checks: final-scan-shift reset-xcheck final-power final-tm2-spacing final-targets
+own-checks: $(OWN_CHECKS)
 
 final-scan-shift:
 	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(SIGNOFF_LAYOUT).v \

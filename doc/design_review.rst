@@ -258,3 +258,45 @@ sign-off run, which covers them with the checks listed.
        file.
      - the hand-off checks (constraints against the project's, models, LEF
        and pin order) and their damaged copies, in the closure sign-off run
+
+4. Release findings
+===================
+
+The release run of commit 7231453 gave SIGNOFF PASS, and its project checks
+and hand-off showed the faults below. The gating change of F9 alters the
+clocking plan (specification, section 8.3), so its failing case was worked
+through the plan again before the RTL changed: the two new gates take their
+enables from the pins, and the capture registers below them are read only in
+the cycle after a valid transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - Routed power missed both targets: idle 16.1% and half rate 60.9% of
+       full load. The 52 port-capture flip-flops of the pixel pair and the
+       configuration word were ungated and drew 0.27 mW of the 0.87 mW at
+       idle, in every cycle of every run.
+     - high
+     - Two port gates, opened by ``pix_valid`` and ``cfg_valid`` from the
+       pins, clock the pair and the word (specification, section 8.3). The
+       ungated flip-flops fall from 65 to 13.
+     - ``make power-routed`` in the sign-off run; the testbench, the probe
+       bench and the four-state reset run on the changed RTL; sign-off
+       ``slack`` on the enable paths from the pins
+   * - F10
+     - The hand-off manifest headed the views "SIGNED OFF" from the sign-off
+       command's verdict alone, while the project's power check had failed.
+     - medium
+     - ``make signoff`` records each project check's result beside the hash
+       of the database it judged, and the manifest says "NOT SIGNED OFF",
+       with the reasons, unless the verdict is PASS and every recorded check
+       passed on the same database.
+     - ``make handoff-fails``: a manifest written from a record with the
+       power check failed must say "NOT SIGNED OFF"

@@ -18,6 +18,11 @@ HANDOFF_JOBS       ?= 2
 HANDOFF_SIGNOFF_REPORT ?= $(HANDOFF_ROOT)/build/signoff/nefyn_apd/report.json
 HANDOFF_SIGNOFF_LOG    ?=
 
+# The project's own checks of the same database, one line each with pass or
+# fail, written by make signoff after they have run. Without it the manifest
+# says that the views are not signed off.
+OWN_CHECKS_STATUS ?= $(HANDOFF_ROOT)/build/own-checks.status
+
 HANDOFF_SOURCE = $(HANDOFF_FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/eco
 HANDOFF_ODB    = $(HANDOFF_SOURCE)/6_final.odb
 HANDOFF_GDS    = $(HANDOFF_SOURCE)/6_final.gds
@@ -231,13 +236,19 @@ HANDOFF_VIEW_ARGS = \
         $(call handoff_view,SDC,nefyn_apd_$(timed).sdc,$(call handoff_corner,$(timed)),$(call handoff_mode,$(timed)),constraints/nefyn_apd.$(call handoff_mode,$(timed)).sdc on 6_final.odb and nefyn_apd_$(call handoff_corner,$(timed)).spef) \
         $(call handoff_view,Liberty,nefyn_apd_$(timed).lib,$(call handoff_corner,$(timed)),$(call handoff_mode,$(timed)),nefyn_apd_$(timed).sdc without drivers and loads on 6_final.odb and nefyn_apd_$(call handoff_corner,$(timed)).spef))
 
-$(HANDOFF_DIR)/nefyn_apd.manifest: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_KEPT) $(HANDOFF_SCRIPTS)/handoff_manifest.py \
-                                   $(wildcard $(HANDOFF_SIGNOFF_REPORT))
+# The manifest of the views, with the record of the project's checks given
+# as $(1) and written to $(2).
+define handoff_manifest
 	cd $(HANDOFF_ROOT) && $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_manifest.py --root $(HANDOFF_ROOT) \
 	    --report $(HANDOFF_SIGNOFF_REPORT) $(if $(HANDOFF_SIGNOFF_LOG),--log $(HANDOFF_SIGNOFF_LOG)) \
-	    --odb $(HANDOFF_ODB) $(foreach sdc,$(HANDOFF_SDC_SOURCES),--sdc $(sdc)) \
+	    --own-checks $(1) --odb $(HANDOFF_ODB) $(foreach sdc,$(HANDOFF_SDC_SOURCES),--sdc $(sdc)) \
 	    --models "$(HANDOFF_MODELS)" $(HANDOFF_VIEW_ARGS) $(foreach check,$(HANDOFF_CHECKS),--check $(check)) \
-	    --out $@.part
+	    --out $(2)
+endef
+
+$(HANDOFF_DIR)/nefyn_apd.manifest: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_KEPT) $(HANDOFF_SCRIPTS)/handoff_manifest.py \
+                                   $(wildcard $(HANDOFF_SIGNOFF_REPORT)) $(wildcard $(OWN_CHECKS_STATUS))
+	$(call handoff_manifest,$(OWN_CHECKS_STATUS),$@.part)
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
@@ -289,6 +300,13 @@ handoff-fails: $(HANDOFF_DIR)/nefyn_apd.manifest
 	    $(HANDOFF_WORK)/slacks_project_slow.func.tsv $(HANDOFF_FAULTS)/slacks_budget.tsv > $(HANDOFF_FAULTS)/budget.log 2>&1
 	grep "differs: slow func pixel inputs setup" $(HANDOFF_FAULTS)/budget.log
 	grep "^FAIL: " $(HANDOFF_FAULTS)/budget.log
+	@echo "--- manifest of a database on which one project check failed"
+	printf 'database %s\nfinal-scan-shift pass\nfinal-power fail\n' "$$(sha256sum $(HANDOFF_ODB) | cut -d' ' -f1)" \
+	    > $(HANDOFF_FAULTS)/own-checks.status
+	$(call handoff_manifest,$(HANDOFF_FAULTS)/own-checks.status,$(HANDOFF_FAULTS)/check_failed.manifest) \
+	    > $(HANDOFF_FAULTS)/check_failed.log 2>&1
+	grep "^NOT SIGNED OFF" $(HANDOFF_FAULTS)/check_failed.manifest
+	grep "the project's check final-power failed" $(HANDOFF_FAULTS)/check_failed.manifest
 	@echo "Every hand-off check stopped on its damaged copy, as it must"
 
 # The damaged model is checked by the rule that checks the real ones.

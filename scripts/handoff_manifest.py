@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--view", nargs=5, action="append", default=[],
                         metavar=("VIEW", "FILE", "CORNER", "MODE", "SOURCE"))
     parser.add_argument("--check", action="append", default=[], help="log of a check, whose PASS line is listed")
+    parser.add_argument("--own-checks", required=True,
+                        help="status file of the project's own checks, written by make signoff in the same run")
     parser.add_argument("--models", required=True, help="sentence on what the timing models cover")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -93,6 +95,29 @@ def main():
             elif inputs[key] != sha256(sdc):
                 reasons.append(f"{key} has changed since the sign-off run")
 
+    # The project's own checks: the status file names the database that they
+    # judged and one line per check, with pass or fail.
+    own = []
+    try:
+        rows = [line.split() for line in Path(args.own_checks).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        rows = None
+        reasons.append(f"no record of the project's own checks ({shown(args.own_checks, root)}: {error.strerror})")
+    if rows is not None:
+        judged = [row[1] for row in rows if row[0] == "database" and len(row) == 2]
+        checks = [row for row in rows if row[0] != "database"]
+        if judged != [odb_hash]:
+            reasons.append("the project's own checks judged another database than the one the views were made from")
+        if not checks:
+            reasons.append("the record of the project's own checks lists no check")
+        for row in checks:
+            if len(row) != 2 or row[1] not in ("pass", "fail"):
+                reasons.append(f"the record of the project's own checks has an unreadable line: {' '.join(row)}")
+                continue
+            own.append(f"  {row[0]:<20} {row[1]}")
+            if row[1] != "pass":
+                reasons.append(f"the project's check {row[0]} failed")
+
     commit = git(root, "rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git(root, "status", "--porcelain", "--untracked-files=no").splitlines()]
     tree = "clean" if not changed else f"with local changes to {len(changed)} tracked files ({', '.join(changed[:6])}{', ...' if len(changed) > 6 else ''})"
@@ -110,7 +135,8 @@ def main():
         lines.append("NOT SIGNED OFF. These views must not be taken as signed off, because")
         lines += [f"  {reason}." for reason in reasons]
     else:
-        lines.append("SIGNED OFF. The views come from the database that the sign-off run below judged.")
+        lines.append("SIGNED OFF. The views come from the database that the sign-off run below and the")
+        lines.append("project's own checks judged, and every one of them passed.")
     lines += [
         "",
         f"{'Commit':<10} {commit}, working tree {tree}",
@@ -128,6 +154,7 @@ def main():
     for view, name, corner, mode, source in args.view:
         lines.append(f"{view:<14} {Path(name).name:<28} {corner:<6} {mode:<6} {sha256(name)}  {source}")
 
+    lines += ["", "Project's own checks of the judged database"] + (own or ["  none recorded"])
     lines += ["", "Checks of the views"]
     for check in args.check:
         passed = [line.strip() for line in Path(check).read_text(errors="replace").splitlines() if line.startswith("PASS: ")]
@@ -137,7 +164,7 @@ def main():
         lines.append(f"  {passed[0]}")
 
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[3:5]) if reasons else lines[3])
+    print("\n".join(lines[3:4 + len(reasons)]) if reasons else "\n".join(lines[3:5]))
     return 0
 
 
