@@ -672,9 +672,11 @@ registers, each column lane, the row accumulator, each configuration register
 and the record register. The RTL has 77 gates in all. Every gate is an
 apd_clock_gate wrapper around sg13g2_slgcp_1, whose test enable is
 ``scan_en``. At idle every root gate is closed, the SRAM gates included.
-During reset every gate is held open, so that every flip-flop sees a clock
-edge while its reset is asserted, whatever state its gate enable powered up
-in.
+During reset every gate but the two port gates is held open, so that every
+flip-flop sees a clock edge while its reset is asserted, whatever state its
+gate enable powered up in. The port gates follow their pins in reset too:
+the configuration word's reset needs no clock edge, and the pixel pair has
+no reset, since it is read only behind ``pixel_valid``, which is reset.
 
 Every gate enable is registered one cycle ahead of the cycle that it opens,
 except those of the two port gates. A gate is clocked earlier than the
@@ -686,8 +688,7 @@ the cycle in which they are offered. Their enables have no logic and
 arrive within the input budgets of section 12, which leave about 4.6 ns at the
 slow corner, less the gate's earlier clock. Below each port gate the capture
 registers also keep the valid input as their load enable, the register-group
-idiom of the RTL, so that a gate held open in test or reset loads nothing
-new.
+idiom of the RTL, so that a gate held open in test loads nothing new.
 
 Flip-flops left ungated must be clocked at idle, and each costs about 36 fJ a
 cycle with its share of the tree (section 9). They are therefore limited to
@@ -1036,7 +1037,7 @@ flip-flop, which takes about 2 ns with buffering at the slow corner, so the
 budget holds with a wide margin whichever flip-flops the stitching puts at
 the ends. ``scan_en`` falls and rises between the loads and the capture
 cycles, so it is timed in the shift mode as an input from the same test pads.
-Its buffer tree reaches the 2,833 scan enables and the 75 clock gates, about
+Its buffer tree reaches the 2,833 scan enables and the 77 clock gates, about
 1,100 um from the pin at the far corner, which takes about 2 ns at the slow
 corner against the same 27.75 ns. ``scan_mode`` is constant in each mode and
 carries no budget. In the functional mode the scan ports take the configuration

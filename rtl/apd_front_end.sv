@@ -76,7 +76,8 @@ module apd_front_end (
 
   // The pair is clocked only while the hub offers one, so that a quiet pixel
   // port draws no clock power. It is read only in the cycle after a valid
-  // pair, when pixel_valid is set.
+  // pair, when pixel_valid is set, so it is a datapath register without a
+  // reset, qualified by pixel_valid, which has one.
   apd_clock_gate u_pixel_gate (
     .clk         (clk),
     .enable      (pix_valid),
@@ -84,10 +85,8 @@ module apd_front_end (
     .gated_clock (pixel_clock)
   );
 
-  always_ff @(posedge pixel_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      pixel_pair <= '0;
-    end else if (pix_valid) begin
+  always_ff @(posedge pixel_clock) begin
+    if (pix_valid) begin
       pixel_pair <= pix_data;
     end
   end

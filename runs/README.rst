@@ -29,6 +29,8 @@ gate-level power           fa18eb0  ECO, GDS        --         --       --      
 closure base route         705f8f9  final, GDS      -0.237     -0.24    +0.046      0         --         see flow_correlation.rst
 closure ECO, recorded      7231453  ECO, GDS        +0.152     0        +0.053      0         --         522,220 cells, 1,989,517 die
 release run                7231453  ECO, GDS        +0.165     0        +0.050      0         0          522,200 cells, 1,989,517 die
+port gates, synthesis      64ca1c2  floorplan       --         --       --          --        --         see port_gates.rst
+port gates, clock tree     64ca1c2  clock tree      +0.05      0        +0.05       --        --         see port_gates.rst
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
 The closure runs were made in build folders of their own: ``build/flow-t3``
