@@ -198,12 +198,14 @@ nefyn_apd_slow.shift.lib                 timing model of the shift mode         
 nefyn_apd_fast.shift.lib                 timing model of the shift mode                                   1.32 V, -40 C
 nefyn_apd_slow.func.sdc and the three    constraints of each mode at each corner                          as named
 others
-nefyn_apd.manifest                       the commit, the sign-off verdict, and each view with its
-                                         source, corner, mode and SHA-256 checksum
+nefyn_apd.manifest                       the commit, the sign-off verdict, the project checks' results,
+                                         and each view with its source, corner, mode and SHA-256 checksum
 =======================================  ===============================================================  =============
 
 The manifest states whether the views are signed off: only when the
-command's verdict is ``SIGNOFF PASS`` and the judged database and the
+command's verdict is ``SIGNOFF PASS``, every project check of the same run
+passed (scan shift, four-state reset, power, TopMetal2 spacing, floorplan and
+scan targets, listed in the manifest), and the judged database and the
 constraints are the files that the views were built from. Otherwise it says
 plainly that they are not signed off, and why.
 

@@ -34,10 +34,13 @@ Step   Target                     Content
                                   their checks and their damaged copies
 =====  =========================  ==============================================
 
-Steps 3 and 4 run with ``make -k``, so every check runs whatever fails
-before it, and step 5 runs whatever they gave. Its manifest names the
-command's verdict, and says plainly that the views are not signed off unless
-it is ``SIGNOFF PASS`` (the integration notes, section 6). The command's
+Steps 3 and 4 run whatever fails before them, one check after another, and
+step 5 runs whatever they gave. Step 4 records each check's result (pass or
+fail) beside the SHA-256 of the database that it judged, in
+``build/own-checks.status``. The manifest of step 5 names the command's
+verdict and that record, and says plainly that the views are not signed off
+unless the verdict is ``SIGNOFF PASS`` and every project check passed on the
+same database (the integration notes, section 6). The command's
 items that fail stand in ``signoff/pending`` with their figures, and so do
 the project checks that fail, under keys without a colon.
 
@@ -97,7 +100,8 @@ operand hold, SRAM          ``bench-probes``         ``bench-probes-fails``: an 
 accesses                                             open, column reads in Y segments
 hand-off views              ``handoff``              ``handoff-fails``: a moved LEF pin, swapped
                                                      pins in the pin order, a model without an arc,
-                                                     an SDC with one budget changed
+                                                     an SDC with one budget changed, a record of the
+                                                     project checks with the power check failed
 ==========================  =======================  ==================================================
 
 The probe bench runs in continuous integration, and the others in
