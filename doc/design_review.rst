@@ -286,7 +286,9 @@ the cycle after a valid transfer.
      - high
      - Two port gates, opened by ``pix_valid`` and ``cfg_valid`` from the
        pins, clock the pair and the word (specification, section 8.3). The
-       ungated flip-flops fall from 65 to 13.
+       pair is a datapath register without a reset, read only behind the
+       reset ``pixel_valid``, which kept the netlist inside the frozen core
+       (``runs/port_gates.rst``). The ungated flip-flops fall from 65 to 13.
      - ``make power-routed`` in the sign-off run; the testbench, the probe
        bench and the four-state reset run on the changed RTL; sign-off
        ``slack`` on the enable paths from the pins

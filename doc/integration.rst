@@ -63,7 +63,9 @@ cycles of a running ``clk``, and it can be released at any time, because a
 two-stage synchronizer inside the block times the release (the interface
 definition, section 7). The chip needs no synchronizer of its own for this
 block. A reset clears every control register and opens every clock gate
-while it lasts.
+but the two port gates while it lasts; those follow ``pix_valid`` and
+``cfg_valid``, so the pixel pair register, which has no reset, may load
+during reset, and is read only behind a valid bit that is reset.
 
 The block has eight scan chains of 354 or 355 flip-flops, from
 ``scan_in[i]`` to ``scan_out[i]``, shifted at up to 25 MHz. The tester holds
@@ -118,20 +120,23 @@ runs did, the drop was 0.69 mV on the first routed layout. Metal fill and
 density are left to the chip: the block's layout carries no fill shapes
 beyond the filler cells, and the block's DRC does not check density.
 
-The block draws the power below in the release run (commit 7231453,
+The block draws the power below in the release run (commit d7de2e4,
 ``make power-routed``, gate-level activity, typical corner, without glitch
 power). The supply current follows at 1.2 V.
 
 ==========  ==========  ================  =============  ========
 Load        Total       Standard cells    SRAMs          Current
 ==========  ==========  ================  =============  ========
-full load   10.83 mW    5.38 mW           5.45 mW        9.0 mA
-half rate   3.98 mW     3.28 mW           0.70 mW        3.3 mA
-idle        0.87 mW     0.87 mW           0.00 mW        0.72 mA
+full load   10.68 mW    5.22 mW           5.45 mW        8.9 mA
+half rate   3.71 mW     3.01 mW           0.70 mW        3.1 mA
+idle        0.47 mW     0.47 mW           0.00 mW        0.39 mA
 ==========  ==========  ================  =============  ========
 
-The idle figure assumes that the hub holds ``pix_data`` steady while
-``pix_valid`` is low, because the pixel capture registers are never gated.
+Idle is 8.9% and half rate 57.6% of full load in standard cells, against
+the specification's 15% and 60%. The pixel and configuration capture
+registers are gated by ``pix_valid`` and ``cfg_valid``, so ``pix_data`` and
+``cfg_data`` moving while their valid is low cost only the input buffers'
+switching. The bench's idle run holds them steady.
 
 4. Pins
 =======

@@ -850,24 +850,25 @@ figures are compared with these before the floorplan is frozen.
 The routed figures take their activity from a zero-delay simulation of the
 routed netlist (``make power-routed``), at the typical corner with the
 extracted parasitics, so glitch power is not counted. The release run of
-commit 7231453 (a clean build) gave the figures below, in mW.
+commit d7de2e4 (a clean build) gave the figures below, in mW.
 
 ==========  ======  =====  =====  =====  =====  =====  =====
 Run         Total   Cells  Seq    Comb   Clock  Trunk  Macro
 ==========  ======  =====  =====  =====  =====  =====  =====
-full load   10.828  5.378  2.188  1.575  1.614  0.498  5.451
-idle        0.867   0.866  0.340  0.004  0.522  0.498  0.001
-half rate   3.977   3.276  1.350  0.852  1.074  0.498  0.701
+full load   10.675  5.224  1.996  1.579  1.649  0.362  5.451
+idle        0.467   0.466  0.073  0.004  0.389  0.362  0.001
+half rate   3.711   3.010  1.123  0.862  1.025  0.362  0.701
 ==========  ======  =====  =====  =====  =====  =====  =====
 
-Idle is 16.1% of full load and half rate 60.9%, so both targets are missed
-by about one point. The estimate above put idle at 0.38 mW, mostly the
-ungated flip-flops, and did not count the ungated part of the clock tree,
-which the routed block shows at 0.50 mW (section 8.4). The ungated
-flip-flops draw 5.1 uW each at idle, 0.33 mW in all, more than the 4.3 uW
-assumed, and the tree's long wires to the SRAM gates and the scattered
-ungated flip-flops make most of the trunk. Full load is 5.4 mW in standard
-cells, more than the 3.3 mW estimated.
+Idle is 8.9% of full load and half rate 57.6%, against 15% and 60%. The
+release run of commit 7231453, before the port gates of section 8.3, gave
+16.1% and 60.9%: the 65 ungated flip-flops then drew 0.34 mW at idle, and
+the 13 left now draw 0.07 mW. The estimate above put idle at 0.38 mW and did
+not count the ungated part of the clock tree, which the routed block shows
+at 0.36 mW (section 8.4): it is now most of idle, mostly the long wires from
+the root to the SRAM gates in the north band. Half rate is 0.17 mW above
+the mean of idle and full load. Full load is 5.2 mW in standard cells, more than the
+3.3 mW estimated.
 
 10. Floorplan
 =============

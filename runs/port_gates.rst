@@ -60,19 +60,20 @@ estimated from placement. The same estimate on the 7231453 closure flow
 (``build/flow-t3``) gave 16.4% and 60.9%, against 16.1% and 60.9% on its
 routed layout, so the stage reads close to the routed figures. In mW:
 
-=================  ===========  ===========
-Figure             7231453      64ca1c2
-=================  ===========  ===========
-full load, cells   5.280        5.084
-idle               0.868        0.470
-half rate          3.218        2.935
-idle / full        16.4%        9.2%
-half rate / full   60.9%        57.7%
-gated flip-flops   97.7%        99.5%
-ungated trunk      0.501        0.366
-=================  ===========  ===========
+=================  ===========  ===========  ===========
+Figure             7231453      64ca1c2      d7de2e4
+=================  ===========  ===========  ===========
+full load, cells   5.280        5.084        5.094
+idle               0.868        0.470        0.448
+half rate          3.218        2.935        2.925
+idle / full        16.4%        9.2%         8.8%
+half rate / full   60.9%        57.7%        57.4%
+gated flip-flops   97.7%        99.5%        99.5%
+ungated trunk      0.501        0.366        0.343
+=================  ===========  ===========  ===========
 
-The clock-tree stage of 64ca1c2 closed with setup +0.05 ns and hold +0.05 ns
-in the flow's estimate, and 122 hold buffers. The figures of the routed
-block are those of the release run of commit 52a633a
-(``runs/release_signoff.rst``).
+The column of d7de2e4 is the clock-tree stage of its release run (the
+committed formulation). That stage closed with setup +0.06 ns and hold
++0.05 ns in the flow's estimate and 141 hold buffers, and the SRAM clock
+pins led the mean register arrival by 0.586 to 0.791 ns at the slow corner.
+The routed figures are in ``runs/release_signoff.rst``.
