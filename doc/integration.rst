@@ -41,21 +41,21 @@ section 10.1). ``make handoff`` builds the views (section 6).
 models, and every port budget counts from the mean clock arrival at the
 block's registers, so the chip balances its clock tree to the block's ``clk``
 pin with that latency. The mean arrival and the spread of the port
-registers' arrivals on the closure build of commit 7231453 (sign-off clocks
+registers' arrivals in the release run of commit 423f1b4 (sign-off clocks
 check) are listed below.
 
 =======================  ===================  =========================================
 Corner                   Mean arrival         Port registers, furthest from the mean
 =======================  ===================  =========================================
-slow (1.08 V, 125 C)     2.381 ns             0.308 ns
-typical (1.20 V, 25 C)   1.475 ns             0.178 ns
-fast (1.32 V, -40 C)     0.968 ns             0.109 ns
+slow (1.08 V, 125 C)     2.297 ns             0.342 ns
+typical (1.20 V, 25 C)   1.428 ns             0.205 ns
+fast (1.32 V, -40 C)     0.938 ns             0.144 ns
 =======================  ===================  =========================================
 
-The SRAM clock pins are clocked early on purpose, 0.59 to 0.86 ns ahead of
+The SRAM clock pins are clocked early on purpose, 0.59 to 0.79 ns ahead of
 the mean register arrival at the slow corner after the clock-tree stage
 (the specification, sections 7.2 and 8.4). Their timing is inside the block
-and needs nothing from the chip. The worst clock-pin slew is 96 ps at the
+and needs nothing from the chip. The worst clock-pin slew is 115 ps at the
 typical corner.
 
 ``rst_n`` is asynchronous and active low. It must stay low for at least 4
@@ -108,11 +108,11 @@ is the chip's, for its own grid.
 =====  ===================  ===================  ========================
 Net    Worst drop           Mean drop            Share of the 3% budget
 =====  ===================  ===================  ========================
-VDD    0.411 mV (0.034%)    0.023 mV             1.1%
-VSS    0.608 mV (0.051%)    0.022 mV             1.7%
+VDD    0.344 mV (0.029%)    0.021 mV             1.0%
+VSS    0.868 mV (0.072%)    0.022 mV             2.4%
 =====  ===================  ===================  ========================
 
-The figures are those of the release run (commit 7231453, sign-off ir
+The figures are those of the release run (commit 423f1b4, sign-off ir
 check, full load over the workload's steady frames).
 
 Fed along the whole length of every strap instead, as the first sign-off
@@ -120,7 +120,7 @@ runs did, the drop was 0.69 mV on the first routed layout. Metal fill and
 density are left to the chip: the block's layout carries no fill shapes
 beyond the filler cells, and the block's DRC does not check density.
 
-The block draws the power below in the release run (commit d7de2e4,
+The block draws the power below in the release run (commit 423f1b4,
 ``make power-routed``, gate-level activity, typical corner, without glitch
 power). The supply current follows at 1.2 V.
 

@@ -850,7 +850,7 @@ figures are compared with these before the floorplan is frozen.
 The routed figures take their activity from a zero-delay simulation of the
 routed netlist (``make power-routed``), at the typical corner with the
 extracted parasitics, so glitch power is not counted. The release run of
-commit d7de2e4 (a clean build) gave the figures below, in mW.
+commit 423f1b4 (a clean build) gave the figures below, in mW.
 
 ==========  ======  =====  =====  =====  =====  =====  =====
 Run         Total   Cells  Seq    Comb   Clock  Trunk  Macro
