@@ -31,9 +31,14 @@ closure ECO, recorded      7231453  ECO, GDS        +0.152     0        +0.053  
 release run                7231453  ECO, GDS        +0.165     0        +0.050      0         0          522,200 cells, 1,989,517 die
 port gates, synthesis      64ca1c2  floorplan       --         --       --          --        --         see port_gates.rst
 port gates, clock tree     64ca1c2  clock tree      +0.05      0        +0.05       --        --         see port_gates.rst
+port gates, first release  d7de2e4  ECO, GDS        +0.077     0        +0.055      0         0          522,525 cells, 1,989,517 die
+release run                423f1b4  ECO, GDS        +0.077     0        +0.055      0         0          522,525 cells, 1,989,517 die
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
-The closure runs were made in build folders of their own: ``build/flow-t3``
-holds the closure flow from placement on (its placement is that of
-``build/flow-t1``, from the same scripts), and the release run is a clean
-clone of commit 7231453.
+The first release run with the port gates (d7de2e4) failed only sign-off's
+record check, because ``runs/signoff.csv`` still held the figures of the
+build before the gates; the release run of 423f1b4 followed the new record
+(``release_signoff.rst``). The closure runs were made in build folders of
+their own: ``build/flow-t3`` holds the closure flow from placement on (its
+placement is that of ``build/flow-t1``, from the same scripts). Every
+release run is a clean clone of its commit.

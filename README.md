@@ -12,12 +12,12 @@ correlator array and a CORDIC, decodes the order-9 de Bruijn code carried by
 the line widths, and returns one 96-bit record per frame with the X and Y
 position in grid periods (9.16 fixed point), the line pitch and a status word.
 It runs at 120 MHz on IHP SG13G2, is built flat as one level, and holds about
-40,300 standard cells and seven SRAMs after routing, with two-level clock
+40,000 standard cells and seven SRAMs after routing, with two-level clock
 gating for its idle and half-rate power targets.
 
 ![Final layout](runs/6_final.png)
 
-The layout above is the routed block after its ECO, from the release run:
+The layout above is the routed block after its ECO, from the release build:
 column SRAMs in the north band with the read-modify-write logic in their
 channel, the row SRAMs below them, and the logic in the south half, next to
 the pins on the south edge.
@@ -27,119 +27,122 @@ the pins on the south edge.
 The targets of the specification and the locked limits are listed below with
 the measured figure, the commit and the run that gave it. The figures are
 those of the release run, one `make signoff` from a clean clone of commit
-7231453 placed beside the locked limits (release section below), unless a
-row names the closure build, the same commit built in the working checkout. Power is at the typical
-corner (1.20 V, 25 C) on gate-level activity of the routed netlist, without
-glitch power.
+423f1b4 placed beside the locked limits (release section below). Power is at
+the typical corner (1.20 V, 25 C) on gate-level activity of the routed
+netlist, without glitch power.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.165 ns | 7231453, release run, slack |
-| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.050 ns | 7231453, release run, slack |
-| Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met | 7231453, release run, clocks, electrical |
-| Frame rate | 32,768 cycles a frame | 32,768 | 7231453, release run, bench workload |
-| Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | 7231453, release run, bench workload |
-| Dropped pixels at full rate | 0 | 0 | 7231453, release run, bench workload |
-| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 34,393 logic cells (43,249 with buffers) | 7231453, release run, size |
-| Outline, frozen at RTL freeze | 1,989,500 to 1,989,530 um2 | 1,784.16 x 1,115.10 um die (1,989,517 um2), 52.6% at floorplan | 7231453, release run, goals; target check |
-| Gated flip-flops | at least 85% | 97.7% (65 ungated of 2,835) | 7231453, `make power-routed` |
-| Full-load power | none | 10.828 mW in all, 5.378 mW in standard cells; sign-off 10.848 mW over the same window | 7231453, release run, `make power-routed`; sign-off power |
-| Idle power | at most 15% of full load (standard cells) | **16.1% (0.866 mW), missed** | 7231453, `make power-routed` |
-| Half-rate power | at most 60% of full load (standard cells) | **60.9% (3.276 mW), missed** | 7231453, `make power-routed` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.1% of branches | 7231453, release run, coverage |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 16 of 20; the column-read survivor is caught by the probe bench | 7231453, release run, mutants |
-| Operand hold, SRAM accesses per frame | as the specification, section 7.4 | every run, no miss | 7231453, `make bench-probes` |
-| Control outputs after reset, four-state | none unknown | none unknown | 7231453, `make reset-xcheck` |
-| Scan | 8 chains, shift at 25 MHz | 8 chains of 354 to 355 flip-flops, shifted without a mismatch; `scan_en` timed in shift | 7231453, `make scan-shift`; release run, slack |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.051% (0.608 mV) on VSS, 0.034% on VDD, fed at 383 crossings 200 um apart per net | 7231453, release run, ir |
-| DRC and LVS with the kit's decks | clean | clean (SRAM insides are the kit's; density not checked) | 7231453, release run |
-| TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | 7231453, `make tm2-spacing` |
+| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.077 ns | 423f1b4, release run, slack |
+| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.055 ns | 423f1b4, release run, slack |
+| Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met, clock slew 115 ps typical | 423f1b4, release run, clocks, electrical |
+| Frame rate | 32,768 cycles a frame | 32,768 | 423f1b4, release run, bench workload |
+| Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | 423f1b4, release run, bench workload |
+| Dropped pixels at full rate | 0 | 0 | 423f1b4, release run, bench workload |
+| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 34,335 logic cells (42,865 with buffers) | 423f1b4, release run, size |
+| Outline, frozen at RTL freeze | 1,989,500 to 1,989,530 um2 | 1,784.16 x 1,115.10 um die (1,989,517 um2), 52.69% at floorplan | 423f1b4, release run, goals; target check |
+| Gated flip-flops | at least 85% | 99.5% (13 ungated of 2,835) | 423f1b4, release run, `make power-routed` |
+| Full-load power | none | 10.675 mW in all, 5.224 mW in standard cells; sign-off 10.692 mW over the same window | 423f1b4, release run, `make power-routed`; sign-off power |
+| Idle power | at most 15% of full load (standard cells) | 8.9% (0.466 mW) | 423f1b4, release run, `make power-routed` |
+| Half-rate power | at most 60% of full load (standard cells) | 57.6% (3.010 mW) | 423f1b4, release run, `make power-routed` |
+| Coverage | 90% of lines and branches | 100% of lines, 97.9% of branches | 423f1b4, release run, coverage |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 16 of 20; the column-read survivor is caught by the probe bench | 423f1b4, release run, mutants |
+| Operand hold, SRAM accesses per frame | as the specification, section 7.4 | every run, no miss | 423f1b4, `make bench-probes` in CI |
+| Control outputs after reset, four-state | none unknown | none unknown | 423f1b4, release run, `make reset-xcheck` |
+| Scan | 8 chains, shift at 25 MHz | 8 chains of 354 to 355 flip-flops, shifted without a mismatch; `scan_en` timed in shift | 423f1b4, release run, `make scan-shift`; slack |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.072% (0.868 mV) on VSS, 0.029% on VDD, fed at 383 crossings 200 um apart per net | 423f1b4, release run, ir |
+| DRC and LVS with the kit's decks | clean | clean (SRAM insides are the kit's; density not checked) | 423f1b4, release run |
+| TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | 423f1b4, release run, `make tm2-spacing` |
 
 ## Status
 
-The block is **not signed off**. The release run, one `make signoff` from a
-clean clone of commit 7231453 placed beside the locked limits, gave
-`SIGNOFF PASS nefyn_apd: 31 passed; not applicable: frozen, rebuilt, levels`,
-with the lock judged, and every project check passed except the power
-check, so make exited with an error. Two targets that the project's own
-power check measures are missed, and they stand in `signoff/pending` with
-their figures: idle power is 16.1% of full load against 15%, and half-rate
-power 60.9% against 60% (`runs/closure_signoff.rst`). The ungated clock
-trunk was cut from 2.0 mW to 0.50 mW (`runs/clock_tree.rst`), but the 65
-ungated flip-flops alone draw 0.33 mW at idle, and the remaining trunk is
-mostly long wires to the SRAM gates and to the ungated flip-flops. The fix
-that remains is in the RTL: gating the 52 port-capture flip-flops with the
-ports' valid inputs saves about 0.27 mW at idle, and the SRAM gates can be
-placed at their trunk taps so that the long wires behind them stop at idle.
+The block is **signed off**. The release run, one `make signoff` from a
+clean clone of commit 423f1b4 placed beside the locked limits, gave
+`SIGNOFF PASS nefyn_apd: 31 passed; not applicable: frozen, rebuilt, levels`, with the lock judged, and every project check of the same run
+passed: the scan shift through all eight chains, the four-state reset run,
+the power ratios (idle 8.9%, half rate 57.6%), the TopMetal2 spacing, and
+the floorplan and scan targets. make exited 0, and nothing stands in
+`signoff/pending`. The port gates of the pixel pair and the configuration
+word (`runs/port_gates.rst`) took idle from 16.1% and half rate from 60.9%,
+the misses of the release run of commit 7231453.
 
 ## Release
 
-The release run is the `make signoff` above, at commit 7231453; later
-commits change documents and `runs/signoff.csv` only. Its stages took the
-times below (8 threads, beside a continuous-integration run and a DRC run of
-an earlier layout for the first 30 minutes).
+The release commit is 423f1b4. Its release run is the `make signoff` above
+(`runs/release_signoff.rst`); later commits change documents and the layout
+picture only. Its verdict line is
+
+    SIGNOFF PASS nefyn_apd: 31 passed; not applicable: frozen, rebuilt, levels
+
+and its stages took the times below (8 threads, beside a
+continuous-integration run for the first 18 minutes).
 
 | Stage | Time |
 |---|---|
-| Synthesis and floorplan | 1 min 40 s |
-| Placement | 5 min 28 s |
-| Clock tree | 4 min 58 s |
-| Global route | 6 min 44 s |
-| Detailed route | 29 min 17 s |
-| Finish | 3 min 31 s |
-| ECO | 12 min 53 s |
-| Sign-off command | 1 h 29 min (DRC 5,319 s) |
-| Project checks and hand-off | 12 min |
-| Total | 2 h 46 min 19 s |
+| Synthesis and floorplan | 1 min 51 s |
+| Placement | 6 min 22 s |
+| Clock tree | 4 min 0 s |
+| Global route | 5 min 33 s |
+| Detailed route | 21 min 3 s |
+| Finish | 2 min 48 s |
+| ECO | 11 min 49 s |
+| Sign-off command | 1 h 36 min 35 s |
+| Project checks | 6 min 59 s |
+| Hand-off and its checks | 4 min 3 s |
+| Total | 2 h 41 min 8 s |
 
-The hand-off manifest names the commit (working tree clean), the verdict and
-the judged database (SHA-256 `fd6a51b9c4cd0bfa…`), and every hand-off check
-passed and failed on its damaged copy. Some of its checksums are listed
-below; the manifest in `build/handoff` of the release build has them all.
+The hand-off manifest heads the views "SIGNED OFF": it names the commit
+(working tree clean), the verdict, the project checks' results and the
+judged database (SHA-256 `03ef8abce693d081…`), and every hand-off check passed
+and failed on its damaged copy. Some of its checksums are listed below; the
+manifest in `build/handoff` of the release build has them all.
 
 | View | SHA-256 (first 16 digits) |
 |---|---|
-| nefyn_apd.gds | fd69d49920879e5b |
-| nefyn_apd.lef | f9eaed1aefab621a |
+| nefyn_apd.gds | 7c2b0ebc49f60fad |
+| nefyn_apd.lef | 3118e1400fbe96ad |
 | nefyn_apd.pin_order | 49ed60279200a974 |
-| nefyn_apd.v | b3ed3ea3f9a39e36 |
-| nefyn_apd_slow.func.lib | 2e572e9e15399cd6 |
-| nefyn_apd_fast.func.lib | 893df092f17f1e9a |
+| nefyn_apd.v | d679729ca5b671a2 |
+| nefyn_apd_slow.func.lib | 4a4add210037e570 |
+| nefyn_apd_fast.func.lib | ec0030010ac3c035 |
 
-The manifest heads the views "SIGNED OFF" because it reads only the
-command's verdict; with the power check failing, the views are not signed
-off. Closed in this release: the clock tree's trunk power, gate-level power
+Closed in this release: the idle and half-rate power targets, the
+manifest's heading, which now takes the project checks, and everything
+closed in the run of commit 7231453 (clock-tree trunk power, gate-level power
 figures that agree with sign-off's, the flow's layer RC per corner, the
 frozen outline as a fixed input, the operand-hold and memory-access probes,
-feeds at the TopMetal2 crossings, `scan_en` timed in shift, and the hand-off
-from the judged database. Open: the two power targets, the manifest's
-heading, and the items under Known weaknesses. CI passed on commit fc116a5
-(20 min 16 s, clean clone, empty HOME).
+feeds at the TopMetal2 crossings, `scan_en` timed in shift, the hand-off
+from the judged database). Open: the items under Known weaknesses. CI
+passed on the release commit (17 min 59 s, clean clone, empty HOME).
 
-The RTL is frozen at commit 1e37f56. After the freeze, an RTL change needs a
-reason from a report, a review or a failing test, given in its commit and
-run record.
+The RTL was frozen at commit 1e37f56. After the freeze, an RTL change needs
+a reason from a report, a review or a failing test, given in its commit and
+run record. One such change was made: the port gates of commit 64ca1c2 and
+f9f0e8b, for the power report of the release run of commit 7231453
+(`runs/port_gates.rst`, design review finding F9).
 
 ## Known weaknesses
 
-- Idle and half-rate power miss their targets (Status).
-- The hand-off manifest heads the views "SIGNED OFF" from the command's
-  verdict alone, without the project's checks.
-- The closure build in the working checkout and the release build routed
-  differently from the same global route (setup +0.152 against +0.165 ns),
-  because the closure build was assembled from stages run separately; a
-  second detailed route of the release build's global route repeated it
-  exactly. `runs/signoff.csv` now holds the release build's figures.
-- One programmed threshold serves the whole image and both axes, so the
-  illumination must be flat to within about 5% (specification, section 2.6).
+- The frozen core has little room: the release netlist fills 52.69% of it at
+  the floorplan target check, against 53%. ABC's mapping for delay moved the
+  synthesized count between 42,872 and 48,075 cells for changes of 52
+  flip-flops (`runs/port_gates.rst`), so a later RTL change may not fit.
+- The floorplan script computes the fill from the netlist without tap and
+  tie cells, about 0.5 points below the target check, so a netlist between
+  about 52.5% and 53% by the script stops only at the target check.
+- Setup has +0.077 ns at the slow corner, and the flow's estimates read
+  register-to-register setup about 0.3 ns better than sign-off, so the ECO
+  stage is needed on every build (`runs/flow_correlation.rst`).
+- Most of the idle power (0.36 of 0.47 mW) is the ungated clock trunk,
+  mostly the long wires from the root to the SRAM gates in the north band.
+  Half rate has 2.4 points of margin.
 - Glitch power is not counted: the gate-level activity comes from a
   zero-delay simulation.
-- The flow's estimates still read register-to-register setup about 0.3 ns
-  better than sign-off on the closure flow, so the ECO stage is needed on
-  every build (`runs/flow_correlation.rst`).
-- Two SRAM clock pins lie just outside the planned lead of 0.6 to 0.8 ns at
-  the slow corner after the clock-tree stage: the inverse table at 0.594 ns
-  and row SRAM 1 at 0.861 ns (`runs/clock_tree.rst`).
+- One programmed threshold serves the whole image and both axes, so the
+  illumination must be flat to within about 5% (specification, section 2.6).
+- The SRAM clock pins led the mean register arrival by 0.586 to 0.791 ns at
+  the slow corner after the clock-tree stage of the release build; row
+  SRAM 0 lies just under the planned 0.6 ns (`runs/port_gates.rst`).
 - Seven mutants of the draw survive in sign-off's mutant run, three of 30
   over all modules and four of 20 in control logic. Each is listed in
   `tb/README.rst` with the reason; the column-read survivor is caught by the
@@ -171,8 +174,8 @@ failure cases, the probe bench and its damaged copies, the testbench with
 coverage and mutants under `signoff`, the flow through detailed placement
 with its gates, the floorplan and scan target check, `signoff run --early`
 on the placed database, and the power check's damaged inputs. It took
-22 min 4 s on a clean clone of commit a8f1723 with an empty HOME, beside two
-flow runs.
+16 min 46 s on a clean clone of commit d7de2e4 with an empty HOME, beside a
+release run.
 
 `make signoff` is the sign-off run: it builds the block from the checkout to
 GDS, runs the ECO stage, `signoff run signoff/nefyn_apd.toml`, the
