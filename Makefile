@@ -12,6 +12,7 @@ include scripts/power.mk
 include scripts/scan.mk
 include scripts/tm2.mk
 include tb/probes.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := test
 
@@ -55,7 +56,7 @@ power-estimate-check:
 	python3 scripts/power_estimate.py --check doc/specification.rst
 
 test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacing-fails bench-probes bench-probes-fails \
-      ci-signoff ci-flow power-estimate-fails
+      ci-signoff ci-flow power-estimate-fails eco-model-test eco-ci-signoff
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -63,29 +64,45 @@ test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacin
 
 .PHONY: signoff signoff-run own-checks final-scan-shift final-power final-tm2-spacing final-targets
 
-# The sign-off command and the project's own checks all run, whatever fails,
-# and the hand-off views are then built from the judged database. The target
+# Both releases are judged. The sign-off command runs on release 1.0 and on
+# the release 1.1 ECO side by side, the project's own checks run on both
+# layouts, and the hand-off views of each are built from its judged
+# database. The commands and checks all run, whatever fails, and the target
 # fails if any of them does.
 SIGNOFF_LAYOUT = $(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/eco/6_final
 
 # Each project check's result is recorded beside the hash of the database
 # that it judged, and the hand-off manifest reads that record.
-OWN_CHECKS = final-scan-shift reset-xcheck final-power final-tm2-spacing final-targets
+OWN_CHECKS     = final-scan-shift reset-xcheck final-power final-tm2-spacing final-targets
+OWN_CHECKS_1_1 = final-scan-shift-1_1 reset-xcheck-1_1 final-power-1_1 final-tm2-spacing-1_1 final-targets-1_1
 
-signoff: eco
-	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	echo "database $$(sha256sum $(SIGNOFF_LAYOUT).odb | cut -d' ' -f1)" > $(OWN_CHECKS_STATUS).part; \
-	for check in $(OWN_CHECKS); do \
+# $(1) checks, $(2) judged layout, $(3) record
+define own_checks_record
+	echo "database $$(sha256sum $(2).odb | cut -d' ' -f1)" > $(3).part; \
+	for check in $(1); do \
 	    if $(MAKE) $$check; then result=pass; else result=fail; status=1; fi; \
-	    echo "$$check $$result" >> $(OWN_CHECKS_STATUS).part; \
+	    echo "$$check $$result" >> $(3).part; \
 	done; \
-	mv $(OWN_CHECKS_STATUS).part $(OWN_CHECKS_STATUS); \
+	mv $(3).part $(3)
+endef
+
+signoff: eco-layout
+	status=0; \
+	$(MAKE) signoff-run-1_1 > build/signoff-1_1.log 2>&1 & release_1_1=$$!; \
+	$(MAKE) signoff-run || status=1; \
+	wait $$release_1_1 || status=1; \
+	echo "Release 1.1 sign-off:"; tail -n 3 build/signoff-1_1.log; \
+	$(call own_checks_record,$(OWN_CHECKS),$(SIGNOFF_LAYOUT),$(OWN_CHECKS_STATUS)); \
+	$(call own_checks_record,$(OWN_CHECKS_1_1),$(ECO_RESULTS)/6_final,$(ECO_OWN_CHECKS_STATUS)); \
 	$(MAKE) handoff handoff-fails || status=1; \
+	$(MAKE) handoff-1_1 || status=1; \
 	exit $$status
 
 signoff-run:
 	$(SIGNOFF) -j $(NUM_CORES)
+
+signoff-run-1_1: eco-source
+	$(ECO_SIGNOFF) -j $(NUM_CORES)
 
 own-checks: $(OWN_CHECKS)
 

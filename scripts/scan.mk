@@ -59,7 +59,7 @@ scan-shift-fails:
 	# The report leaves out one flip-flop of chain 2
 	awk '/^chain 2:/ { print "chain 2: " $$3 - 1 " flip-flops"; start = NR; next } \
 	    !(start && NR == start + 100) { print }' $(SCAN_REPORT) > $(SCAN_FAULTS)/report_short/scan_chains.rpt
-	$(call scan_expect_fail,report_short,$(SCAN_NETLIST),$(SCAN_FAULTS)/report_short/scan_chains.rpt,chain 2: traced 354 flip-flops)
+	$(call scan_expect_fail,report_short,$(SCAN_NETLIST),$(SCAN_FAULTS)/report_short/scan_chains.rpt,chain 2: traced $$(awk '/^chain 2:/ { print $$3 }' $(SCAN_REPORT)) flip-flops)
 
 	# The row-sum gate loses its test enable
 	SCAN_SELECT='\u_front_end.u_row_gate.u_cell ' SCAN_PIN=SCE SCAN_NET="1'b0" $(SCAN_REWIRE) \
