@@ -35,7 +35,7 @@ reason = "the 73 new flip-flops and the new clock gate are new sinks of the tree
 # The bounds are derived in the release 1.1 change plan, section 9.
 [[goal]]
 figure = "cells_added"
-max    = 520
+max    = 480
 
 [[goal]]
 figure = "cells_moved"
