@@ -395,10 +395,103 @@ dict for {name entry} $::new_sequential {
     lassign $entry inst connections
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
     set twin [find_register [twin_name $name]]
-    connect $inst RESET_B [net_with_room RESET_B $twin]
     connect $inst SCE [net_with_room SCE $twin]
     $inst setLocation {*}[location $twin]
     $inst setPlacementStatus PLACED
+}
+
+# Each clock group of new flip-flops gets a reset branch of its own, a
+# sg13g2_buf_8 on the shallowest net of the reset tree that has room, and a
+# sg13g2_buf_4 for every eight flip-flops. Joined to the nets of nearby
+# flip-flops instead, the new loads filled the sg13g2_buf_1 chains of the
+# release 1.0 tree and cost 1.3 ns of the 5 ns that rst_n has in shift mode.
+proc ::shallowest_with_room {root x y} {
+    set best ""
+    set best_key {}
+    set front [list $root]
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            set source_pin [driver $net]
+            if {$source_pin eq "NULL"} continue
+            set driver_inst [$source_pin getInst]
+            if {[loads $net] < 8} {
+                lassign [location $driver_inst] dx dy
+                set key [list $depth [expr {abs($dx - $x) + abs($dy - $y)}]]
+                if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+                    || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+                    set best $net
+                    set best_key $key
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+                set output [[$load findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend next $output
+                }
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+        set front $next
+    }
+    utl::error FLW 929 "ECO: the reset tree has no net with room."
+}
+
+set reset_branch 0
+dict for {clock names} $::clock_groups {
+    set ordered {}
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        lassign [location [find_register [twin_name $name]]] x y
+        lappend ordered [list $x $y $name]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $names]}]
+    set y [expr {$sum_y / [llength $names]}]
+    set twin [find_register [twin_name [lindex $names 0]]]
+    set root [net_root [[$twin findITerm RESET_B] getNet]]
+    set source [shallowest_with_room $root $x $y]
+    if {[llength $names] <= 2} {
+        foreach name $names {
+            connect [lindex [dict get $::new_sequential $name] 0] RESET_B $source
+        }
+        utl::info FLW 935 "ECO: [llength $names] flip-flops join reset net [$source getName]."
+        continue
+    }
+    set branch_name "eco_reset_$reset_branch"
+    set branch_net [gate sg13g2_buf_8 $branch_name X A $source]
+    set inst [$::block findInst $branch_name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+
+    set ordered [lsort -integer -index 0 $ordered]
+    set leaves [expr {([llength $ordered] + 7) / 8}]
+    set size [expr {([llength $ordered] + $leaves - 1) / $leaves}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set group [lrange $ordered $first [expr {$first + $size - 1}]]
+        set leaf_name "eco_reset_${reset_branch}_leaf_$first"
+        set leaf [gate sg13g2_buf_4 $leaf_name X A $branch_net]
+        set leaf_x 0
+        set leaf_y 0
+        foreach member $group {
+            lassign $member member_x member_y name
+            incr leaf_x $member_x
+            incr leaf_y $member_y
+            connect [lindex [dict get $::new_sequential $name] 0] RESET_B $leaf
+        }
+        set inst [$::block findInst $leaf_name]
+        $inst setLocation [expr {$leaf_x / [llength $group]}] [expr {$leaf_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 930 "ECO: reset branch of [llength $names] flip-flops on [$source getName], $leaves leaves."
+    incr reset_branch
 }
 
 # ------------------------------------------------------------------------------
