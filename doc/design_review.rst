@@ -302,3 +302,93 @@ the cycle after a valid transfer.
        passed on the same database.
      - ``make handoff-fails``: a manifest written from a record with the
        power check failed must say "NOT SIGNED OFF"
+
+5. Release 1.1 change review
+============================
+
+The plan of the per-axis threshold ECO (release 1.1 change plan) was reviewed
+before the layout was changed, from the requirements, the specification, the
+interface definition and the plan alone. The reviewer reported nine faults,
+each with its failing case. They are listed below with their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The new cells take about 0.40 points of the frozen core, against the
+       0.31 points of room given as the reason for an ECO. Measured at the
+       floorplan as the target check measures it, the patched netlist would
+       fill about 53.1% of the core, over the check's 53%.
+     - high
+     - The plan now says so: the change can't be resynthesized into the
+       frozen core at all, which is why it is an ECO. The target check
+       measures the floorplan of release 1.0, which the ECO keeps, and the
+       ECO's own cells are bounded by the cells_added goal.
+     - ``make final-targets-1_1``; sign-off ``goals`` (cells_added)
+   * - E2
+     - Fill is removed and put back. If the [frozen] figures count fill,
+       cells_removed is in the hundreds, and the bounds leave out fill and
+       antenna diodes.
+     - high
+     - Checked by a run: sign-off's frozen check counts no fill, and the
+       first ECO layout gave cells_removed 0 and cells_moved 0. Antenna
+       repair added no diode.
+     - sign-off ``frozen`` and ``goals``
+   * - E3
+     - The interface definition still had no register at 0x0A and gave
+       status 0x02 for it, so a testbench written from it fails on release
+       1.1.
+     - medium
+     - Interface definition, section 4, and specification, sections 2.6 and
+       3.2, now describe THRESHOLD_Y, the write order and the latch, and
+       name what differs in release 1.0.
+     - testbench runs ``thresholds`` and ``axis``
+   * - E4
+     - The plan gave the new clock gate no test enable. With it left open,
+       the 18 flip-flops of ``threshold_y`` would not shift.
+     - medium
+     - The gate takes the test enable net of its twin, u_threshold_gate.
+     - ``make final-scan-shift-1_1`` (all eight chains shift)
+   * - E5
+     - Repair named no mode or corner, and the new logic on release 1.0
+       paths (read data, status, operand select) was not listed.
+     - medium
+     - Repair runs on the flow's constraints, which leave ``scan_en`` free,
+       with the slow and fast corners loaded, so shift paths get hold
+       repair. The paths are listed in the plan, section 7.
+     - sign-off ``slack`` in both modes at both corners
+   * - E6
+     - A hold buffer on the scan path from a ``u_decoder.threshold`` bit is
+       neither feedback nor scan input, so the script would move it to the
+       operand mux and stop.
+     - low
+     - Seen in the first run (FLW-0922 on a hold buffer). A load whose
+       buffer chain ends only at scan inputs now stays on the register.
+     - the ECO run; sign-off ``equiv``
+   * - E7
+     - The read-data edit decodes ``packet_address[3:0]`` and the status
+       edit the full address, so the two might disagree with the RTL.
+     - low
+     - No change. Each edit follows the RTL, whose read mux selects on bits
+       3:0 and whose address check compares all eight bits. Bits 31:18 of
+       the response are 0 in both releases.
+     - sign-off ``equiv`` against the synthesis of the patched RTL
+   * - E8
+     - A twin's clock net that already carries eight loads has no fallback.
+     - low
+     - The script stops with FLW-0916 rather than exceed the limit. Every
+       branch of this change hangs on a gate output with room.
+     - the ECO run; sign-off ``electrical``
+   * - E9
+     - The count of 14 clock buffers is a floor.
+     - low
+     - The run built 15 (one upper level and the leaves for each of the three
+       groups). The cells_added bound is derived from the run's count.
+     - sign-off ``goals`` (cells_added)
+

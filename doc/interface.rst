@@ -7,6 +7,9 @@
 nefyn_apd interface
 =============================
 
+This definition is that of release 1.1, which adds a Y slicer threshold.
+Release 1.0 differs only where section 4 says so.
+
 1. Ports
 ========
 
@@ -122,13 +125,14 @@ Address  Name         Access  Reset       Description
 0x00     ID           RO      0x41504401  block identification
 0x01     CONTROL      RW      0x0         [0] table loaded
 0x02     BLACK_LEVEL  RW      0x0         [9:0] black level, subtracted from every pixel
-0x03     THRESHOLD    RW      0x0         [17:0] slicer threshold, in profile units
+0x03     THRESHOLD    RW      0x0         [17:0] X slicer threshold, in profile units. A write also sets THRESHOLD_Y
 0x04     STATUS       RO      0x0         [0] table loaded, [1] record waiting, [2] frame in processing
 0x05     FRAMES       RO      0x0         [15:0] completed frames, wraps
 0x06     DROPPED      RO      0x0         [15:0] dropped frames, wraps
 0x07     TRUNCATED    RO      0x0         [15:0] truncated frames, wraps
 0x08     TABLE_ADDR   RW      0x0         [8:0] inverse-table address
 0x09     TABLE_DATA   RW      none        [15:0] inverse-table entry at TABLE_ADDR
+0x0A     THRESHOLD_Y  RW      0x0         [17:0] Y slicer threshold, in profile units
 =======  ===========  ======  ==========  =============================================================
 
 A write of TABLE_DATA stores the entry at TABLE_ADDR, and a read returns the
@@ -140,11 +144,22 @@ because it can cut a table write in flight, so the table must be loaded again
 after every reset. Until CONTROL[0] is set, every record reports the table as
 not loaded.
 
-BLACK_LEVEL and THRESHOLD are latched when a frame starts. A value written by
-a data word that moves at edge ``t`` applies to every frame whose first pair
-is sampled at edge ``t + 4`` or later, and to no frame whose first pair is
-sampled at edge ``t`` or earlier. For a first pair in between, the order is
-free. CONTROL[0] is read at the frame's table lookup.
+BLACK_LEVEL, THRESHOLD and THRESHOLD_Y are latched when a frame starts. A
+value written by a data word that moves at edge ``t`` applies to every frame
+whose first pair is sampled at edge ``t + 4`` or later, and to no frame whose
+first pair is sampled at edge ``t`` or earlier. For a first pair in between,
+the order is free. CONTROL[0] is read at the frame's table lookup.
+
+The X pass of a frame slices with the X threshold and the Y pass with the Y
+threshold. A write of THRESHOLD sets both to the value written, and a write
+of THRESHOLD_Y sets the Y threshold alone, so writes to 0x03 and then 0x0A
+leave the two thresholds apart, and writes in the other order leave both at
+the value written to 0x03. A read of THRESHOLD returns the X threshold.
+Software that writes only THRESHOLD therefore slices both axes with one
+value, and every record is then that of release 1.0.
+
+Release 1.0 has no THRESHOLD_Y. There, address 0x0A is a bad address (status
+0x02), and THRESHOLD serves both axes.
 
 5. Records
 ==========

@@ -219,8 +219,9 @@ the line windows are known before the pass starts. In units of 2^-21 turn,
    CS   = UC - C * 2^21                    sweep centre phase, in [-2^20, 2^20)
 
 Sample ``n`` belongs to window ``w = L[n] - C + 5`` when ``0 <= w <= 10``, and
-to no window otherwise. With the frame's threshold ``TH`` (18-bit unsigned,
-in profile units), each window's area is
+to no window otherwise. Each axis is sliced with its own threshold, ``TH =
+THX`` on X and ``TH = THY`` on Y (18-bit unsigned, in profile units). Each
+window's area is
 
 .. code-block:: none
 
@@ -229,16 +230,48 @@ in profile units), each window's area is
 in 24-bit signed arithmetic, and its bit is ``b[w] = 1`` when ``area[w] > 0``.
 A window with no sample has bit 0. The raw profile ``P[n]``, not the sample
 ``s[n]``, is summed, so a line's bit does not depend on the code around it
-(the mean of the profile moves with the code). ``TH`` should be set halfway
-between the profile levels of a line and of a gap.
+(the mean of the profile moves with the code). Each threshold should be set
+halfway between the mean profile of a narrow and of a wide line period of its
+own axis. A write of THRESHOLD sets both thresholds, so with equal thresholds
+every record is that of release 1.0, in which one threshold serves both axes.
 
-One threshold serves the whole image, so uneven illumination narrows its
-margin. In 200 random model frames with noise, an illumination slope of 5%
-across the image decoded every frame, while slopes of 10%, 15% and 20% gave
-a wrong or flagged decode in 39, 139 and 190 of them. One threshold also
-serves both axes, and a line crossing is as bright as a line, so the gap
-level of one axis rises with the line fill of the other. The readhead's
-illumination must therefore be flat to within about 5%.
+A line crossing is as bright as a line, so the gap level of one axis rises
+with the line fill of the other. When the lines in view on each axis are half
+wide and half narrow, the halfway levels of the two axes are equal, because
+both profiles have the frame's mean. They part when the lines in view on one
+axis are mostly wide or mostly narrow. One threshold must then lie where the
+ranges of both axes overlap, which narrows the margin of both, and uneven
+illumination narrows it further. Where the X and Y grids differ in line fill
+or contrast, the axis with the smaller line step in its profile (narrow lines
+over the other grid's wide ones, or the dimmer grid) has the smaller margin,
+and a threshold of its own does not widen it.
+
+The model experiment ``model/axis_experiment.py`` decodes 200 random frames
+for each case below (pitch 12.2 to 21.8 pixels, background 60 to 140 and
+contrast 300 to 500 counts, noise of 8 counts a pixel, and an illumination
+slope in a random direction), once with one threshold for both axes and once
+with a threshold for each axis. The table gives the wrong or flagged decodes
+as one / two. The fill is the mean line width as a fraction of the period on
+X and on Y, and the contrast is that of the Y grid relative to the X grid.
+
+==================================  =======  =========  =========
+Grids                               Flat     5% slope   10% slope
+==================================  =======  =========  =========
+matched                             0 / 0    0 / 0      15 / 1
+fill 0.60 / 0.40                    0 / 0    1 / 1      38 / 34
+fill 0.70 / 0.30                    1 / 0    35 / 34    123 / 117
+contrast 0.50                       0 / 0    1 / 1      38 / 36
+contrast 0.25                       0 / 0    24 / 24    121 / 121
+fill 0.70 / 0.30, contrast 0.50     0 / 0    106 / 106  162 / 160
+==================================  =======  =========  =========
+
+With matched grids, a threshold for each axis cut the bad decodes at a 10%
+slope from 15 to 1. With uneven grids it removed only those of the axis with
+the larger margin, and the dimmer or thinner grid failed about as often as
+with one threshold. No frame that decoded with one threshold failed with two.
+The readhead's illumination must be flat to within about 5%, and the grids
+must match to within a fill of 0.60 / 0.40 or a contrast ratio of 0.5, which
+gave at most 1 bad decode in 200 at that slope.
 
 Wide lines carry 1 and narrow lines 0. The three windows are
 
@@ -329,8 +362,8 @@ frames lost since the last pair of the previous completed frame.
 3.2 Settings
 ------------
 
-The black level and the threshold are latched when a frame starts, and travel
-with its bank to the slicer. Every record is therefore computed from one pair
+The black level and the two thresholds are latched when a frame starts, and
+travel with its bank to the slicer. Every record is therefore computed from one pair
 of settings, whatever the frame rate. The timing of a register write against
 the start of a frame is given in the interface definition.
 
