@@ -33,6 +33,16 @@ The outline, fixed at RTL freeze, is 1,784.16 x 1,115.10 um (1,989,517 um2)
 for the die and 1,747.68 x 1,092.42 um for the core (the specification,
 section 10.1). ``make handoff`` builds the views (section 6).
 
+Release 1.1 adds THRESHOLD_Y (interface definition, section 4) as an ECO on
+the release 1.0 layout. Its pins, pin order, outline, supply pins and
+constraints are those of release 1.0, and its views are built the same way
+into ``build/handoff-1_1`` (``make handoff-1_1``). Every release 1.0 cell
+keeps its place, so a chip top that placed release 1.0 takes release 1.1
+without a change of floorplan. The timing models of the two releases differ
+only through the routing of the changed nets, and software written for
+release 1.0 sees one change: address 0x0A answers as a register instead of
+a bad address.
+
 2. Clock, reset and scan
 ========================
 

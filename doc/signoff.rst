@@ -75,6 +75,32 @@ cells may move, and only the nets whose pins changed lose their wires and
 are routed again. Antennas are repaired and fill is placed again, and the
 flow's final report and GDS merge run on the result.
 
+2.1 Release 1.1 ECO
+-------------------
+
+Release 1.1 is a functional ECO on the judged release 1.0 database, made by
+``make eco-layout`` (flow variant ``v1_1``, the release 1.1 change plan). The
+patch in ``eco/`` is applied to a copy of ``rtl/``, ``tb/`` and ``model/``
+under ``build/v1_1/src``, the case generator writes the cases again there,
+and the patched RTL is synthesized by the release 1.0 script as the
+reference for equivalence. ``eco/axis_threshold.tcl`` copies the new
+registers' cones from that synthesis, makes the hand edits, builds the clock
+and reset branches, puts the new flip-flops into the scan chains and routes
+the changed nets. ``eco/axis_repair.tcl`` then repairs the extracted layout
+as the release 1.0 ECO does, with every release 1.0 cell kept at its size
+and place.
+
+``make signoff`` runs ``signoff run signoff/nefyn_apd_1_1.toml`` beside the
+release 1.0 run. That configuration includes the locked limits file
+unchanged, reads ``eco/design.json`` (the patched sources and bench), and
+holds the layout to its start by a [frozen] table with goals on the cells
+added, moved and removed. Its faults are the release 1.0 bench faults and
+seven damaged copies of the patched RTL. The project checks then run on both
+layouts, and each release gets its hand-off views, ``build/handoff`` for
+release 1.0 and ``build/handoff-1_1`` for release 1.1, each with its own
+record of the project checks (``build/own-checks.status`` and
+``build/own-checks-1_1.status``).
+
 3. Project checks
 =================
 

@@ -425,9 +425,10 @@ division is a 16-step restoring divider.
 ----------------------
 
 The slicer taps the refinement pass's raw profile stream and keeps the 11 line
-areas of the current axis. The decoder then makes its three table reads for
-each axis, checks them and assembles the record, which waits in one output
-register for ``res_ready``.
+areas of the current axis. In release 1.1 a mux ahead of the subtractor picks
+the frame's X or Y threshold by the axis of the sample (``tap_axis``). The
+decoder then makes its three table reads for each axis, checks them and
+assembles the record, which waits in one output register for ``res_ready``.
 
 
 5. Cycle budget
@@ -702,7 +703,8 @@ two port gates (the pixel pair and the configuration word) and one gate for
 the clock pin of each SRAM. Register-group gates sit below
 the unit gates, one for each bin's operand, product, accumulator and result
 registers, each column lane, the row accumulator, each configuration register
-and the record register. The RTL has 77 gates in all. Every gate is an
+and the record register. The RTL has 77 gates in all, and release 1.1 adds
+one for the Y threshold register (78). Every gate is an
 apd_clock_gate wrapper around sg13g2_slgcp_1, whose test enable is
 ``scan_en``. At idle every root gate is closed, the SRAM gates included.
 During reset every gate but the two port gates is held open, so that every
@@ -751,7 +753,8 @@ The enable registers of the front-end and configuration gates take
 frame-start and packet-start detection. The total must stay at about 100 or
 below, because the idle target allows about 105 (section 9). The synthesized
 netlist has 2,835 flip-flops, so 99.5% of them are gated, against the 85%
-required.
+required. Release 1.1 adds 73 flip-flops, every one behind a gate, so 13 of
+2,908 are ungated (99.6% gated).
 
 8.4 Clock tree
 --------------
@@ -1040,8 +1043,10 @@ notes.
 
 Full scan replaces every flip-flop except the two of the reset synchronizer
 by sg13g2_sdfrbpq_1 and stitches them into eight chains of about equal
-length, 354 or 355 flip-flops each for the 2,833 flip-flops of the netlist. The chains are stitched by location after
-placement and shifted at 25 MHz (the shift mode of section 8.1). Chain ``i``
+length, 354 or 355 flip-flops each for the 2,833 flip-flops of the netlist.
+The chains are stitched by location after placement and shifted at 25 MHz
+(the shift mode of section 8.1). The release 1.1 ECO puts its 73 flip-flops
+into the chains by location too, so that they hold 363 or 364 each. Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]``. The scan ports are declared in
 the RTL, with the outputs tied low until insertion.
 
