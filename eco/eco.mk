@@ -116,8 +116,10 @@ final-targets-1_1:
 	$(FLOW_CHECK_TARGETS) --placed $(ECO_RESULTS)/6_final.odb
 
 # The hand-off views of release 1.1 come from its judged database, with the
-# verdict of its own sign-off run and the record of its project checks.
+# verdict of its own sign-off run and the record of its project checks. The
+# variant is passed rather than the source folder, so that the damaged copy
+# with no flow build still loses its source.
 handoff-1_1:
-	$(MAKE) handoff handoff-fails HANDOFF_SOURCE=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_ROOT)/build/handoff-1_1 \
+	$(MAKE) handoff handoff-fails HANDOFF_VARIANT=v1_1 HANDOFF_DIR=$(ECO_ROOT)/build/handoff-1_1 \
 	    HANDOFF_SIGNOFF_REPORT=$(ECO_ROOT)/build/signoff/nefyn_apd_1_1/report.json \
 	    OWN_CHECKS_STATUS=$(ECO_OWN_CHECKS_STATUS)

@@ -23,7 +23,10 @@ HANDOFF_SIGNOFF_LOG    ?=
 # says that the views are not signed off.
 OWN_CHECKS_STATUS ?= $(HANDOFF_ROOT)/build/own-checks.status
 
-HANDOFF_SOURCE = $(HANDOFF_FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/eco
+# The flow variant whose final database is handed off: eco for release 1.0,
+# v1_1 for release 1.1.
+HANDOFF_VARIANT ?= eco
+HANDOFF_SOURCE   = $(HANDOFF_FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/$(HANDOFF_VARIANT)
 HANDOFF_ODB    = $(HANDOFF_SOURCE)/6_final.odb
 HANDOFF_GDS    = $(HANDOFF_SOURCE)/6_final.gds
 HANDOFF_WORK   = $(HANDOFF_DIR)/work
