@@ -126,13 +126,21 @@ final-targets:
 STAGE   ?= 3_place
 VARIANT ?= base
 
-.PHONY: layout-image
+.PHONY: layout-image layout-image-1_1
 
 layout-image:
 	LAYOUT_ODB=$(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/$(VARIANT)/$(STAGE).odb \
 	    LAYOUT_BOXES=$(FLOW_BUILD)/$(VARIANT)_$(STAGE)_boxes.txt \
 	    openroad -no_init -exit flow/layout_boxes.tcl
 	$(PYTHON_EXE) flow/layout_image.py --boxes $(FLOW_BUILD)/$(VARIANT)_$(STAGE)_boxes.txt --png runs/$(STAGE).png
+
+# The release 1.1 layout, with the cells that its ECO added in orange
+ECO_CELLS = ^(eco_|u_config\.(threshold_y|target_threshold_y|u_threshold_y_gate)|u_front_end\.threshold_y_bank|u_decoder\.threshold_y)
+
+layout-image-1_1:
+	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_BOXES=$(FLOW_BUILD)/v1_1_6_final_boxes.txt LAYOUT_MARK='$(ECO_CELLS)' \
+	    openroad -no_init -exit flow/layout_boxes.tcl
+	$(PYTHON_EXE) flow/layout_image.py --boxes $(FLOW_BUILD)/v1_1_6_final_boxes.txt --png runs/6_final_1_1.png
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation

@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
     set kind cell
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[info exists ::env(LAYOUT_MARK)] && [regexp $::env(LAYOUT_MARK) [$inst getName]]} {
+        set kind marked
     }
     set box [$inst getBBox]
     puts $output "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

@@ -20,7 +20,8 @@ args = parser.parse_args()
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("nefyn_apd")
-layers = {"die": picture.layer(1, 0), "cell": picture.layer(2, 0), "macro": picture.layer(3, 0)}
+layers = {"die": picture.layer(1, 0), "cell": picture.layer(2, 0), "macro": picture.layer(3, 0),
+          "marked": picture.layer(4, 0)}
 with open(args.boxes) as boxes:
     for line in boxes:
         kind, *corners = line.split()
@@ -28,7 +29,7 @@ with open(args.boxes) as boxes:
             sys.exit(f"layout_image: unreadable line: {line.strip()}")
         canvas.shapes(layers[kind]).insert(db.Box(*map(int, corners)))
 for kind, layer in layers.items():
-    if canvas.shapes(layer).is_empty():
+    if kind != "marked" and canvas.shapes(layer).is_empty():
         sys.exit(f"layout_image: no {kind} boxes in {args.boxes}")
 
 # Draw and save
@@ -38,7 +39,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(picture, False)
 view.add_missing_layers()
-colours = {1: (0xffffff, 0x000000), 2: (0x8c9aa8, 0x8c9aa8), 3: (0x1f4e79, 0x102a44)}
+colours = {1: (0xffffff, 0x000000), 2: (0x8c9aa8, 0x8c9aa8), 3: (0x1f4e79, 0x102a44), 4: (0xe06c00, 0xe06c00)}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()

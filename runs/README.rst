@@ -33,6 +33,9 @@ port gates, synthesis      64ca1c2  floorplan       --         --       --      
 port gates, clock tree     64ca1c2  clock tree      +0.05      0        +0.05       --        --         see port_gates.rst
 port gates, first release  d7de2e4  ECO, GDS        +0.077     0        +0.055      0         0          522,525 cells, 1,989,517 die
 release run                423f1b4  ECO, GDS        +0.077     0        +0.055      0         0          522,525 cells, 1,989,517 die
+1.1 ECO, first              1df1bab  1.1 ECO, GDS    +0.048     0        +0.055      0         --         530,600 cells, 1,989,517 die
+1.1 ECO, reset branches     7c09638  1.1 ECO, GDS    +0.056     0        +0.055      0         --         530,805 cells, 1,989,517 die
+release run, 1.0 and 1.1    7c09638  1.1 ECO, GDS    +0.095     0        +0.056      0         0          530,799 cells, 1,989,517 die
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
 The first release run with the port gates (d7de2e4) failed only sign-off's
@@ -41,4 +44,8 @@ build before the gates; the release run of 423f1b4 followed the new record
 (``release_signoff.rst``). The closure runs were made in build folders of
 their own: ``build/flow-t3`` holds the closure flow from placement on (its
 placement is that of ``build/flow-t1``, from the same scripts). Every
-release run is a clean clone of its commit.
+release run is a clean clone of its commit. The release 1.1 ECO runs
+(``eco_1_1.rst``) were built on the release 1.0 database of the build of
+423f1b4 and checked by sign-off without DRC; the release run of 7c09638
+built both releases, and its row gives release 1.1 (release 1.0 of the same
+run: setup +0.118 ns, hold +0.055 ns, 522,531 um2).
