@@ -117,8 +117,9 @@ u_front_end.bank_held[1] to u_correlator.sample[16]  +0.203       +0.181
 
 The loss on these paths comes from one gate of the copied bank-enable cone
 on ``u_front_end.bank_held[1]``, and the ECO's repair can't size the release
-1.0 cells of the path. The operand select's new path from ``tap_axis`` to
-``u_decoder.line_turn`` was at +0.075 ns in the second ECO.
+1.0 cells of the path. The new loads on ``tap_axis`` slow its path to ``u_decoder.line_turn``,
+which was at +0.075 ns in the second ECO and +0.253 ns in the release run,
+after repair had buffered the net differently.
 
 Every project check passed on both layouts. The release 1.1 chains hold 363
 or 364 flip-flops and shifted without a mismatch. make still exited 2: the
