@@ -296,8 +296,8 @@ coverage and mutants under `signoff`, the flow through detailed placement
 with its gates, the floorplan and scan target check, `signoff run --early`
 on the placed database, and the power check's damaged inputs. For release
 1.1 it applies the patch, runs the patched model tests, and runs the release
-1.1 configuration's lock, design and bench. It took 21 min 0 s on a clean
-clone of commit 78e0fcb with an empty HOME, beside a release run.
+1.1 configuration's lock, design and bench. It took 19 min 9 s on a clean
+clone of commit 4055d52 with an empty HOME.
 
 `make signoff` is the sign-off run: it builds release 1.0 from the checkout
 to GDS with its ECO stage, builds the release 1.1 ECO on it, runs
