@@ -56,7 +56,7 @@ power-estimate-check:
 	python3 scripts/power_estimate.py --check doc/specification.rst
 
 test: model-test power-estimate-check reset-xcheck reset-xcheck-fails tm2-spacing-fails bench-probes bench-probes-fails \
-      ci-signoff ci-flow power-estimate-fails eco-model-test eco-ci-signoff
+      ci-signoff ci-flow power-estimate-fails eco-model-test eco-ci-signoff eco-bench-probes
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -96,6 +96,7 @@ signoff: eco-layout
 	$(call own_checks_record,$(OWN_CHECKS_1_1),$(ECO_RESULTS)/6_final,$(ECO_OWN_CHECKS_STATUS)); \
 	$(MAKE) handoff handoff-fails || status=1; \
 	$(MAKE) handoff-1_1 || status=1; \
+	$(MAKE) eco-bench-probes eco-bench-probes-fails || status=1; \
 	exit $$status
 
 signoff-run:

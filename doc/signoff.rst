@@ -99,7 +99,9 @@ seven damaged copies of the patched RTL. The project checks then run on both
 layouts, and each release gets its hand-off views, ``build/handoff`` for
 release 1.0 and ``build/handoff-1_1`` for release 1.1, each with its own
 record of the project checks (``build/own-checks.status`` and
-``build/own-checks-1_1.status``).
+``build/own-checks-1_1.status``). Last, the probe bench runs on the patched
+copy (``eco-bench-probes``), and its two damaged copies are made from the
+patched RTL (``eco-bench-probes-fails``).
 
 3. Project checks
 =================
@@ -130,8 +132,8 @@ hand-off views              ``handoff``              ``handoff-fails``: a moved 
                                                      project checks with the power check failed
 ==========================  =======================  ==================================================
 
-The probe bench runs in continuous integration, and the others in
-``make signoff``.
+The probe bench runs in continuous integration on both releases' RTL, and
+the others in ``make signoff``.
 
 3.1 Scan shift
 --------------

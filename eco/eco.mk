@@ -80,7 +80,7 @@ eco-layout: eco
 ECO_SIGNOFF           = signoff run signoff/nefyn_apd_1_1.toml
 ECO_OWN_CHECKS_STATUS = $(ECO_ROOT)/build/own-checks-1_1.status
 
-.PHONY: eco-model-test eco-bench eco-ci-signoff eco-mutants final-scan-shift-1_1 reset-xcheck-1_1 \
+.PHONY: eco-model-test eco-bench eco-ci-signoff eco-mutants eco-bench-probes eco-bench-probes-fails final-scan-shift-1_1 reset-xcheck-1_1 \
         final-power-1_1 final-tm2-spacing-1_1 final-targets-1_1 handoff-1_1
 
 eco-model-test: eco-source
@@ -94,6 +94,22 @@ eco-ci-signoff: eco-source
 
 eco-mutants: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench,mutants --out build/signoff-mutants-1_1
+
+# The probe bench runs from the patched copy, which gets a design file whose
+# paths count from that copy. The runs there read the copy's cases, the
+# bench's default folder, so the case folder is dropped from their arguments.
+# The two damaged copies of the probe bench are made from the patched RTL.
+ECO_PROBE_BUILD = $(ECO_ROOT)/build/bench-probe-1_1
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/.patched $(ECO_DIR)/design.json $(ECO_DIR)/eco.mk
+	sed -e 's# +cases=build/v1_1/src/tests/cases##' -e 's#build/v1_1/src/##g' $(ECO_DIR)/design.json > $@
+	! grep -q -e 'build/' -e '+cases' $@
+
+eco-bench-probes: $(ECO_SRC)/design.json
+	$(MAKE) bench-probes PROBE_ROOT=$(ECO_SRC) PROBE_BUILD=$(ECO_PROBE_BUILD)
+
+eco-bench-probes-fails: $(ECO_SRC)/design.json
+	$(MAKE) bench-probes-fails PROBE_ROOT=$(ECO_SRC) PROBE_BUILD=$(ECO_PROBE_BUILD)
 
 # ------------------------------------------------------------------------------
 # Project checks of the release 1.1 layout

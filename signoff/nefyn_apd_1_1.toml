@@ -193,3 +193,38 @@ fails = "bench"
 name  = "y_pass_uses_x"
 patch = "eco/faults/y_pass_uses_x.patch"
 fails = "bench"
+
+[[fault]]
+name  = "y_latch_late"
+patch = "eco/faults/y_latch_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "x_latch_delayed"
+patch = "eco/faults/x_latch_delayed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "truncated_latch_kept"
+patch = "eco/faults/truncated_latch_kept.patch"
+fails = "bench"
+
+[[fault]]
+name  = "y_latch_needs_table"
+patch = "eco/faults/y_latch_needs_table.patch"
+fails = "bench"
+
+[[fault]]
+name  = "drop_loads_waiting_bank"
+patch = "eco/faults/drop_loads_waiting_bank.patch"
+fails = "bench"
+
+[[fault]]
+name  = "scan_y_takes_x"
+patch = "eco/faults/scan_y_takes_x.patch"
+fails = "bench"
+
+[[fault]]
+name  = "write_edge_gap"
+patch = "eco/faults/write_edge_gap.patch"
+fails = "bench"

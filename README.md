@@ -261,12 +261,19 @@ netlist, without glitch power.
   releases, three of 30 over all modules and four of 20 in control logic, all
   in release 1.0 logic. Each is listed in `tb/README.rst` with the reason; the
   column-read survivor is caught by the probe bench, which sign-off's mutant
-  run does not include. The probe bench runs on the release 1.0 RTL in CI;
-  on the release 1.1 RTL it was run once, by hand, and all 12 runs passed.
-- The release 1.1 testbench checks the interface definition's t / t + 4
-  rule for THRESHOLD_Y only away from its boundary, and its new frames do
-  not cover a table that is not loaded, scan mode, or truncated and dropped
-  frames with two thresholds.
+  run does not include. The probe bench runs in CI on the RTL of both
+  releases.
+- The edge stages of the release 1.1 axis run check the interface
+  definition's t / t + 4 rule at both edges, and two thresholds with the
+  table not loaded, in a truncated, a dropped and a scan-mode frame. On the
+  RTL every start 1 to 3 edges after a threshold write took the new value,
+  so the branch of that check that accepts the old value has never been
+  taken by a passing design. The rule is not tested at its edges for
+  BLACK_LEVEL. A scan-mode fill over another frame's profiles, and a frame
+  processed in scan mode with the table loaded, are checked with one
+  threshold only. The stages sit inside the axis run, because sign-off's
+  design check allows at most 12 runs, so a failure of that run can come
+  from either part.
 - The testbench holds the latency to 3,200 cycles, the bound at BINS = 4.
 - The kit's DRC deck runs TM2.bR with shielding on and misses two wide
   TopMetal2 lines that are too close (`doc/signoff.rst`, section 3.3). The
@@ -295,15 +302,17 @@ failure cases, the probe bench and its damaged copies, the testbench with
 coverage and mutants under `signoff`, the flow through detailed placement
 with its gates, the floorplan and scan target check, `signoff run --early`
 on the placed database, and the power check's damaged inputs. For release
-1.1 it applies the patch, runs the patched model tests, and runs the release
-1.1 configuration's lock, design and bench. It took 19 min 9 s on a clean
+1.1 it applies the patch, runs the patched model tests, the release 1.1
+configuration's lock, design and bench, and the probe bench on the patched
+copy. It took 19 min 9 s on a clean
 clone of commit 4055d52 with an empty HOME.
 
 `make signoff` is the sign-off run: it builds release 1.0 from the checkout
 to GDS with its ECO stage, builds the release 1.1 ECO on it, runs
 `signoff run signoff/nefyn_apd.toml` and `signoff run
 signoff/nefyn_apd_1_1.toml` side by side, then the project's own checks on
-both layouts and the hand-off views of both (`doc/signoff.rst`).
+both layouts, the hand-off views of both (`doc/signoff.rst`), and the probe
+bench on the release 1.1 RTL with its damaged copies.
 
 | Target | What it does |
 |---|---|
@@ -327,6 +336,7 @@ both layouts and the hand-off views of both (`doc/signoff.rst`).
 | `make eco-source`, `make eco-synth` | the patched copy in `build/v1_1/src` and its synthesis (flow variant `v1_1`) |
 | `make eco-layout` | the release 1.1 ECO on the judged release 1.0 database |
 | `make eco-model-test`, `make eco-bench`, `make eco-mutants` | the patched model's tests, and the release 1.1 bench and mutants under `signoff` |
+| `make eco-bench-probes`, `make eco-bench-probes-fails` | the probe bench on the patched copy, and its damaged copies made from the patched RTL |
 | `make final-scan-shift-1_1`, `reset-xcheck-1_1`, `final-power-1_1`, `final-tm2-spacing-1_1`, `final-targets-1_1` | the project's checks of the release 1.1 layout |
 | `make handoff-1_1` | the release 1.1 hand-off views in `build/handoff-1_1`, their checks and damaged copies |
 | `make layout-image-1_1` | the release 1.1 layout picture, with the ECO's cells marked |
