@@ -241,11 +241,17 @@ read-back, writes to 0x03 and 0x0A in both orders, multi-word packets and
 bad addresses that share bits with 0x03 or 0x0A. The ``axis`` run plays
 frames 11 to 13 of the patched case generator, whose grids differ in line
 fill or contrast, with the thresholds set four ways, and writes THRESHOLD_Y
-in mid-frame. Each record is compared with the patched model.
+in mid-frame. Each record is compared with the patched model. The same run
+then plays the edge stages: threshold writes whose data word moves exactly
+at edge t, with frames starting at t, t + 1 to t + 3 and t + 4, and frames
+with two thresholds that are decoded with the table not loaded, truncated,
+dropped or filled in scan mode.
 
-The sign-off configuration of release 1.1 plants seven damaged copies of the
-patched RTL as faults (for example the Y pass slicing with the X threshold),
-and each must fail the bench. The project's own checks run on the release
+The sign-off configuration of release 1.1 plants thirteen damaged copies of
+the patched RTL as faults (for example the Y pass slicing with the X
+threshold, or the Y threshold latched one cycle late), and one damaged copy
+of the bench whose threshold write misses its edge. Each must fail the
+bench. The project's own checks run on the release
 1.1 layout as on release 1.0 (``make final-scan-shift-1_1``,
 ``reset-xcheck-1_1``, ``final-power-1_1``, ``final-tm2-spacing-1_1`` and
 ``final-targets-1_1``).
