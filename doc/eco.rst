@@ -245,9 +245,9 @@ in mid-frame. Each record is compared with the patched model. The same run
 then plays the edge stages: threshold writes whose data word moves exactly
 at edge t, with frames starting at t, t + 1 to t + 3 and t + 4, and frames
 with two thresholds that are decoded with the table not loaded, truncated,
-dropped or filled in scan mode.
+dropped, or filled in scan mode over their own or another frame's profiles.
 
-The sign-off configuration of release 1.1 plants thirteen damaged copies of
+The sign-off configuration of release 1.1 plants fourteen damaged copies of
 the patched RTL as faults (for example the Y pass slicing with the X
 threshold, or the Y threshold latched one cycle late), and one damaged copy
 of the bench whose threshold write misses its edge. Each must fail the

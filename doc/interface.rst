@@ -234,11 +234,13 @@ of every SRAM low, so no SRAM is read or written, and the read data register
 of each SRAM keeps the last word read. A TABLE_DATA write is then lost, a
 TABLE_DATA read returns the last table entry read, and TABLE_ADDR steps as
 usual. A frame whose pairs arrive with ``scan_mode`` high leaves the
-profiles of its bank unchanged. A frame processed with ``scan_mode`` high
+profiles of its bank unchanged, and its settings are latched at its start
+as usual. A frame processed with ``scan_mode`` high
 takes every X sample from the last word read from the column SRAM of its
 parity, every Y sample from the last word read from its row SRAM and every
 table entry from the last entry read, and its record is computed from these
-with the frame's own mean and threshold. ``scan_mode`` must not change while
+with the frame's own mean and thresholds, the X threshold for the X samples
+and the Y threshold for the Y samples. ``scan_mode`` must not change while
 a pair, a packet or the processing of a frame is in flight.
 
 8. Pin order

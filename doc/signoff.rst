@@ -95,7 +95,7 @@ release 1.0 run. That configuration includes the locked limits file
 unchanged, reads ``eco/design.json`` (the patched sources and bench), and
 holds the layout to its start by a [frozen] table with goals on the cells
 added, moved and removed. Its faults are the two release 1.0 bench faults,
-thirteen damaged copies of the patched RTL and one of its bench. The
+fourteen damaged copies of the patched RTL and one of its bench. The
 project checks then run on both layouts, and each release gets its hand-off
 views, ``build/handoff`` for release 1.0 and ``build/handoff-1_1`` for
 release 1.1, each with its own record of the project checks (``build/own-checks.status`` and

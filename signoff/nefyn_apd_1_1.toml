@@ -228,3 +228,8 @@ fails = "bench"
 name  = "write_edge_gap"
 patch = "eco/faults/write_edge_gap.patch"
 fails = "bench"
+
+[[fault]]
+name  = "scan_fill_no_latch"
+patch = "eco/faults/scan_fill_no_latch.patch"
+fails = "bench"

@@ -269,9 +269,10 @@ netlist, without glitch power.
   RTL every start 1 to 3 edges after a threshold write took the new value,
   so the branch of that check that accepts the old value has never been
   taken by a passing design. The rule is not tested at its edges for
-  BLACK_LEVEL. A scan-mode fill over another frame's profiles, and a frame
-  processed in scan mode with the table loaded, are checked with one
-  threshold only. The stages sit inside the axis run, because sign-off's
+  BLACK_LEVEL. A scan-mode fill over another frame's profiles is checked
+  with two thresholds for one pairing only (frame 11 over frame 12), and a
+  frame processed in scan mode with the table loaded is not followed. The
+  stages sit inside the axis run, because sign-off's
   design check allows at most 12 runs, so a failure of that run can come
   from either part.
 - The testbench holds the latency to 3,200 cycles, the bound at BINS = 4.
