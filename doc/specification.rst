@@ -906,11 +906,11 @@ the root to the SRAM gates in the north band. Half rate is 0.17 mW above
 the mean of idle and full load. Full load is 5.2 mW in standard cells, more than the
 3.3 mW estimated.
 
-The release 1.1 ECO layout of the release run of commit 7c09638 draws
-10.687 mW at full load (5.236 mW in standard cells), 0.473 mW at idle (9.0%)
-and 3.019 mW at half rate (57.7%), on gate-level activity of the ECO netlist.
+The release 1.1 ECO layout of the release run of commit aef2253 draws
+10.682 mW at full load (5.231 mW in standard cells), 0.470 mW at idle (9.0%)
+and 3.015 mW at half rate (57.6%), on gate-level activity of the ECO netlist.
 Its 73 new flip-flops sit behind closed gates at idle, so idle moved by
-0.002 mW against the release 1.0 layout of the same run.
+0.001 mW against the release 1.0 layout of the same run.
 
 10. Floorplan
 =============

@@ -36,6 +36,7 @@ release run                423f1b4  ECO, GDS        +0.077     0        +0.055  
 1.1 ECO, first              1df1bab  1.1 ECO, GDS    +0.048     0        +0.055      0         --         530,600 cells, 1,989,517 die
 1.1 ECO, reset branches     7c09638  1.1 ECO, GDS    +0.056     0        +0.055      0         --         530,805 cells, 1,989,517 die
 release run, 1.0 and 1.1    7c09638  1.1 ECO, GDS    +0.095     0        +0.056      0         0          530,799 cells, 1,989,517 die
+release run, 1.0 and 1.1    aef2253  1.1 ECO, GDS    +0.068     0        +0.052      0         0          530,843 cells, 1,989,517 die
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
 The first release run with the port gates (d7de2e4) failed only sign-off's
@@ -48,4 +49,6 @@ release run is a clean clone of its commit. The release 1.1 ECO runs
 (``eco_1_1.rst``) were built on the release 1.0 database of the build of
 423f1b4 and checked by sign-off without DRC; the release run of 7c09638
 built both releases, and its row gives release 1.1 (release 1.0 of the same
-run: setup +0.118 ns, hold +0.055 ns, 522,531 um2).
+run: setup +0.118 ns, hold +0.055 ns, 522,531 um2). So does the release run
+of aef2253, the release of 1.1 (release 1.0: setup +0.091 ns, hold +0.052 ns,
+522,533 um2).

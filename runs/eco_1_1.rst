@@ -7,11 +7,11 @@
 Release 1.1 ECO: per-axis threshold
 ====================================
 
-The ECO of the release 1.1 change plan was built three times on a judged
+The ECO of the release 1.1 change plan was built four times on a judged
 release 1.0 database, each time by ``make eco-layout`` with 8 threads: twice
 on the database of the release 1.0 build of commit 423f1b4 (first and second
-ECO below), and once in the release run of commit 7c09638, on the release 1.0
-database that the same run had built.
+ECO below), and once in each of the release runs of commits 7c09638 and
+aef2253, on the release 1.0 database that the same run had built.
 
 1. First ECO
 ============
@@ -69,8 +69,8 @@ slack came back to +1.325 ns on the release 1.0 endpoints, setup was
 +0.056 ns and hold +0.055 ns, and the run added 448 cells and routed 965
 nets again.
 
-3. Release run
-==============
+3. Release run of 7c09638
+=========================
 
 The release run of commit 7c09638 built release 1.0 from a clean clone and
 the ECO on it. Both sign-off runs passed::
@@ -133,13 +133,113 @@ failing::
 
 The hand-off now takes the flow variant (``HANDOFF_VARIANT=v1_1``, commit
 e057331), and ``make handoff-1_1`` on the same release build passed, with
-every damaged copy failing. A release run of the fixed commit was not made.
+every damaged copy failing. The release run of section 4 was made on a
+later commit.
 
-4. Unchecked
+4. Release run of aef2253
+=========================
+
+One ``make signoff`` from a clean clone of commit aef2253, placed beside the
+locked limits, ran from 00:06:41 to 03:55:35 (3 h 48 min 54 s, 8 threads)
+and exited 0::
+
+    SIGNOFF PASS nefyn_apd: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS nefyn_apd_1_1: 32 passed; not applicable: rebuilt, levels
+
+Every project check passed on both layouts, both manifests read "SIGNED
+OFF", and every hand-off check passed and failed on its damaged copy. The
+release 1.0 layout of this run is another again (judged database
+``f00b111da2804b3e…``), and the ECO ran on it unchanged. The frozen check
+passed all six items, and the goals held::
+
+    cells_added 450   cells_moved 0   cells_removed 0   cells_resized 0   nets_rerouted 954
+
+The patch stage added 447 cells (74 registers and clock gates, 247 cone
+gates, 58 hand-edit gates, 15 clock and 14 reset buffers, and 39 buffers of
+``repair_design``), and the extracted repair 3 more. The figures of the two
+layouts of this run are compared below, power from ``make final-power`` and
+``make final-power-1_1`` (gate-level, typical corner).
+
+================================  ============  ============
+Figure                            Release 1.0   Release 1.1
+================================  ============  ============
+Setup, func, slow (ns)            +0.091        +0.068
+Setup, shift, slow (ns)           +1.409        +1.350
+Hold, worst corner and mode (ns)  +0.052        +0.052
+Clock slew, typical (ps)          116.3         116.3
+Full load (mW)                    10.674        10.682
+Standard cells, full load (mW)    5.223         5.231
+Idle (mW, share of full load)     0.469, 9.0%   0.470, 9.0%
+Half rate (mW, share)             3.010, 57.6%  3.015, 57.6%
+Gated flip-flops                  99.5%         99.6%
+Sign-off power (mW)               10.691        10.699
+IR drop, VSS / VDD (mV)           0.873 / 0.346 0.873 / 0.346
+Cell area (um2)                   522,533       530,843
+Wire length (um)                  1,626,049     1,692,248
+================================  ============  ============
+
+The three worst setup paths, func mode at the slow corner, are those of the
+7c09638 run, each 23 or 24 ps worse after the ECO.
+
+==================================================  ===========  ===========
+Path                                                Release 1.0  Release 1.1
+==================================================  ===========  ===========
+u_front_end.bank_held[1] to u_correlator.sample[17]  +0.091       +0.068
+u_front_end.bank_held[1] to u_correlator.sample[18]  +0.123       +0.100
+u_front_end.bank_held[1] to u_correlator.sample[16]  +0.165       +0.142
+==================================================  ===========  ===========
+
+The release 1.1 chains hold 363 or 364 flip-flops and shifted without a
+mismatch. Equivalence proved all 2,915 register next states and 131 outputs
+of the release 1.1 layout against the synthesis of the patched RTL, and LVS
+compared 241,047 instances with no fault. The stage times are listed in the
+README's release 1.1 section.
+
+5. Testbench after the release run
+==================================
+
+Commits eebe964 and c058630 came after the release run's commit and change
+only the release 1.1 bench, its cases and faults, and the make targets of
+the probe bench; the RTL hunks of the patch are unchanged. The axis run
+now ends with edge stages, which sit in that run because sign-off's design
+check allows at most 12 runs:
+
+* threshold writes whose data word moves exactly at edge t, with frames
+  starting at t (old record), t + 4 (new record) and t + 1 to t + 3 (either
+  record, exactly), for THRESHOLD_Y and THRESHOLD;
+* two thresholds with the table not loaded, in a truncated and a dropped
+  frame, and in frames filled in scan mode over their own and over another
+  frame's profiles.
+
+On the RTL every start 1 to 3 edges after a write took the new thresholds.
+The new line of the axis cases (frame 11 over frame 12's profiles, source
+0x8C) comes from the case generator, which refuses a pairing whose record
+doesn't tell the two thresholds apart. Eight new faults, seven of the RTL and
+one of the bench, were each caught, by the axis run except two caught
+earlier by the backpressure and reset runs.
+
+``signoff run signoff/nefyn_apd_1_1.toml --only
+lock,design,bench,coverage,mutants,gatesim,faults -j 6 -D
+flow_build=...`` on commit c058630's sources, with the netlists of the
+release run of 7c09638 (whose RTL is the same), gave::
+
+    PASS  bench        15 of 15 items passed, 308 s
+    PASS  coverage     3 of 3 items passed, 428 s
+    PASS  gatesim      24 of 24 items passed, 665 s
+    PASS  mutants      2 of 2 items passed, 864 s
+    PASS  faults       17 of 17 items passed, 1203 s
+
+Coverage stayed at 100% of lines and 97.9% of branches, and the mutant
+check caught 27 of 30 and 16 of 20, with the same seven survivors. The axis
+run plays 47 frames and checks 45 records. The probe bench
+(``make eco-bench-probes``) passed all 12 runs on the patched copy, and both
+of its damaged copies failed with the probe's message.
+
+6. Unchecked
 ============
 
 The flow's own estimate of the repair stage read 30 failing setup endpoints
 before repair, on the ``rst_n`` recovery paths with ``scan_mode`` free and on
 ``u_decoder.line_turn``, where sign-off found +0.075 ns or more. Its report
-after repair rests on wire-load estimates and was not used. The probe bench
-was run on the release 1.1 RTL by hand only.
+after repair rests on wire-load estimates and was not used. The bench
+additions of section 5 were not part of a release run.

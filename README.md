@@ -27,7 +27,7 @@ with the ECO scripts beside it (`doc/eco.rst`).
 The layout above is release 1.1 from its release build: column SRAMs in the
 north band with the read-modify-write logic in their channel, the row SRAMs
 below them, and the logic in the south half, next to the pins on the south
-edge. The cells that the ECO added are drawn in orange, except the 40
+edge. The cells that the ECO added are drawn in orange, except the 42
 buffers that repair inserted. They lie next to the configuration, front-end
 settings and slicer logic in the south-west.
 
@@ -36,38 +36,38 @@ settings and slicer logic in the south-west.
 The targets of the specification and the locked limits are listed below with
 the measured figure of release 1.1 and the run that gave it. The figures are
 those of the release run of release 1.1, one `make signoff` from a clean clone
-of commit 7c09638 placed beside the locked limits (release 1.1 section below).
+of commit aef2253 placed beside the locked limits (release 1.1 section below).
 Power is at the typical corner (1.20 V, 25 C) on gate-level activity of the
 routed ECO netlist, without glitch power.
 
 | Target | Limit | Release 1.1 | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.095 ns | release run, slack |
-| Setup, shift at 25 MHz | 0 ns | +1.345 ns (rst_n, 5 ns bound) | release run, slack |
-| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.056 ns | release run, slack |
-| Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met, clock slew 115 ps typical | release run, clocks, electrical |
+| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.068 ns | release run, slack |
+| Setup, shift at 25 MHz | 0 ns | +1.350 ns (rst_n, 5 ns bound) | release run, slack |
+| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.052 ns | release run, slack |
+| Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met, clock slew 116 ps typical | release run, clocks, electrical |
 | Frame rate | 32,768 cycles a frame | 32,768 | release run, bench workload |
 | Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | release run, bench workload |
 | Dropped pixels at full rate | 0 | 0 | release run, bench workload |
-| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4; release 1.0's 42,865 synthesized cells plus 448 added by the ECO | release run, frozen |
+| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4; release 1.0's 42,865 synthesized cells plus 450 added by the ECO | release run, frozen |
 | Outline, frozen at RTL freeze | 1,989,500 to 1,989,530 um2 | 1,784.16 x 1,115.10 um die (1,989,517 um2), unchanged | release run, goals, frozen |
-| ECO: cells added, moved, removed | at most 480, 0, 0 (change plan, section 9) | 448, 0, 0; 932 nets routed again | release run, frozen, goals |
+| ECO: cells added, moved, removed | at most 480, 0, 0 (change plan, section 9) | 450, 0, 0; 954 nets routed again | release run, frozen, goals |
 | Gated flip-flops | at least 85% | 99.6% (13 ungated of 2,908) | release run, `make final-power-1_1` |
-| Full-load power | none | 10.687 mW in all, 5.236 mW in standard cells; sign-off 10.704 mW | release run, `make final-power-1_1`; sign-off power |
-| Idle power | at most 15% of full load (standard cells) | 9.0% (0.473 mW) | release run, `make final-power-1_1` |
-| Half-rate power | at most 60% of full load (standard cells) | 57.7% (3.019 mW) | release run, `make final-power-1_1` |
+| Full-load power | none | 10.682 mW in all, 5.231 mW in standard cells; sign-off 10.699 mW | release run, `make final-power-1_1`; sign-off power |
+| Idle power | at most 15% of full load (standard cells) | 9.0% (0.470 mW) | release run, `make final-power-1_1` |
+| Half-rate power | at most 60% of full load (standard cells) | 57.6% (3.015 mW) | release run, `make final-power-1_1` |
 | Coverage | 90% of lines and branches | 100% of lines, 97.9% of branches | release run, coverage |
 | Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 16 of 20, the seven survivors of release 1.0 | release run, mutants |
 | Control outputs after reset, four-state | none unknown | none unknown | release run, `make reset-xcheck-1_1` |
 | Scan | 8 chains, shift at 25 MHz | 8 chains of 363 to 364 flip-flops, shifted without a mismatch | release run, `make final-scan-shift-1_1` |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.072% (0.868 mV) on VSS, 0.029% on VDD, as in release 1.0 | release run, ir |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.073% (0.873 mV) on VSS, 0.029% (0.346 mV) on VDD, as in release 1.0 of the same run | release run, ir |
 | DRC and LVS with the kit's decks | clean | clean (SRAM insides are the kit's; density not checked) | release run, drc, lvs |
 | TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | release run, `make final-tm2-spacing-1_1` |
 
 ## Status
 
-Release 1.1 passes sign-off. The release run of commit 7c09638, one `make
-signoff` from a clean clone placed beside the locked limits, gave
+Release 1.1 passes sign-off and is commit aef2253. Its release run, one
+`make signoff` from a clean clone placed beside the locked limits, gave
 
     SIGNOFF PASS nefyn_apd: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS nefyn_apd_1_1: 32 passed; not applicable: rebuilt, levels
@@ -75,61 +75,68 @@ signoff` from a clean clone placed beside the locked limits, gave
 with the lock judged, and every project check passed on both layouts: the
 scan shift through all eight chains, the four-state reset run, the power
 ratios, the TopMetal2 spacing, and the floorplan and scan targets. Both
-hand-off manifests head their views "SIGNED OFF". make still exited 2,
-because the damaged-copy test of the release 1.1 hand-off checks did not
-fail where it must: its copy without a flow build kept the source folder
-that the target had overridden, and built the views. The target now passes
-the flow variant instead (commit e057331), and `make handoff-1_1` on the same
-release build then passed, every damaged copy failing. A release run of the
-fixed commit, which should end with make exiting 0, has not been made.
-Nothing stands in `signoff/pending`.
+hand-off manifests head their views "SIGNED OFF", every hand-off check
+passed and failed on its damaged copy, and make exited 0. Nothing stands in
+`signoff/pending`.
+
+The commits after aef2253 add to the release 1.1 testbench and its faults
+and run the probe bench on the patched RTL (`runs/eco_1_1.rst`, section 5).
+They leave the RTL of the patch, the ECO scripts and the layout as they
+were, and were checked by CI and by the testbench, coverage, gate-level,
+mutant and fault checks of `signoff`, but not by a release run.
 
 ## Release 1.1
 
-Release 1.1 was built by the release run of commit 7c09638 above
-(`runs/eco_1_1.rst`). Its stages took the times below, with 8 threads.
+Release 1.1 was built by the release run of commit aef2253 above
+(`runs/eco_1_1.rst`, section 4). Its stages took the times below, with 8
+threads and with other jobs on the machine (a CI run and testbench checks).
 
 | Stage | Time |
 |---|---|
-| Release 1.0: synthesis and floorplan | 2 min 23 s |
-| Release 1.0: placement, clock tree, global route | 17 min 40 s |
-| Release 1.0: detailed route and finish | 29 min 9 s |
-| Release 1.0: ECO | 14 min 35 s |
-| Release 1.1: patched sources and their synthesis | 1 min 28 s |
-| Release 1.1: patch, placement and first route | 20 min 27 s |
-| Release 1.1: extraction, repair and second route | 16 min 5 s |
+| Release 1.0: synthesis and floorplan | 1 min 33 s |
+| Release 1.0: placement, clock tree, global route | 16 min 9 s |
+| Release 1.0: detailed route and finish | 24 min 40 s |
+| Release 1.0: ECO | 16 min 48 s |
+| Release 1.1: patched sources and their synthesis | 1 min 9 s |
+| Release 1.1: patch, placement and first route | 24 min 44 s |
+| Release 1.1: extraction, repair and second route | 8 min 0 s |
 | Release 1.1: final report and GDS | 2 min 52 s |
-| Sign-off command, both releases side by side | 1 h 38 min 23 s |
-| Project checks, release 1.0 and 1.1 | 7 min 3 s and 6 min 59 s |
-| Hand-off and its checks, release 1.0 and 1.1 | about 12 min |
-| Total | 3 h 49 min 26 s |
+| Sign-off command, both releases side by side | 1 h 44 min 18 s |
+| Project checks, release 1.0 and 1.1 | 7 min 50 s and 9 min 55 s |
+| Hand-off and its checks, release 1.0 and 1.1 | 6 min 4 s and 4 min 52 s |
+| Total | 3 h 48 min 54 s |
 
-The ECO added 448 cells (74 sequential cells and 247 gates copied from the
+The ECO added 450 cells (74 sequential cells and 247 gates copied from the
 synthesis of the patched RTL, 58 gates of the hand edits, 15 clock and 14
-reset buffers, and 40 repair buffers), moved and removed none, and routed
-932 nets again. Setup fell from +0.118 to +0.095 ns against the release 1.0
-layout of the same run, on the same worst path, because one copied gate loads
-``bank_held[1]``. The release 1.1 manifest (`build/handoff-1_1`) names the
-judged database, SHA-256 `fe133da1344f066c…`, and the views below.
+reset buffers, and 42 repair buffers), moved, resized and removed none, and
+routed 954 nets again. Setup fell from +0.091 to +0.068 ns against the
+release 1.0 layout of the same run, on the same worst path, because one
+copied gate loads ``bank_held[1]``. The release 1.1 manifest
+(`build/handoff-1_1`) names the judged database, SHA-256
+`b67b2b2232ef004e…`, and the views below.
 
 | View | SHA-256 (first 16 digits) |
 |---|---|
-| nefyn_apd.gds | 51b6daeb6f57b068 |
+| nefyn_apd.gds | b4b051e9f4ae383a |
 | nefyn_apd.lef | 3118e1400fbe96ad |
 | nefyn_apd.pin_order | 49ed60279200a974 |
-| nefyn_apd.v | ff9c8239a8a9783d |
-| nefyn_apd_slow.func.lib | 1853ac8c06629d5f |
-| nefyn_apd_fast.func.lib | 8eee72f7fa0946e9 |
+| nefyn_apd.v | 3c2c807d4ecd5d04 |
+| nefyn_apd_slow.func.lib | b37dcd8027f7dd03 |
+| nefyn_apd_fast.func.lib | 85fc88565dacc59b |
 
 These checksums, and those of release 1.0 below, belong to one machine's
-build. The release 1.0 database of this run differs from that of the release
-1.0 build of commit 423f1b4: the clock-tree databases hold the same cells,
-places and nets but differ as files, and detailed routing then took another
-course (setup +0.118 against +0.077 ns). A rebuild of commit 63d0358 on
-another machine likewise passed with another layout (judged database
-`ccc6252d38e425c0…`, setup +0.091 ns, hold +0.056 ns, idle 9.0%, half rate
-57.6%). The ECO finds what it touches by register, net and module name, and
-by free space, so it runs on whichever release 1.0 database the build made.
+build. Release 1.0 layouts differ from build to build on this machine. The
+release 1.0 database of this run (`f00b111da2804b3e…`, setup +0.091 ns)
+differs from that of the release 1.0 build of commit 423f1b4
+(`03ef8abce693d081…`, +0.077 ns) and from that of the release run of
+commit 7c09638 (+0.118 ns, where release 1.1 had +0.095 ns): the clock-tree
+databases of two of them held the same cells, places and nets but differed
+as files, and detailed routing then took another course. A rebuild of
+commit 63d0358 on another machine likewise passed with another layout
+(judged database `ccc6252d38e425c0…`, setup +0.091 ns, hold +0.056 ns, idle
+9.0%, half rate 57.6%). The ECO finds what it touches by register, net and
+module name, and by free space, so it runs on whichever release 1.0
+database the build made, and it did so on three.
 
 The change leaves `rtl/` as frozen for release 1.0: release 1.1's RTL is the
 patch, whose plan was reviewed before the layout was changed (design review,
@@ -235,15 +242,16 @@ netlist, without glitch power.
   flip-flops (`runs/port_gates.rst`).
 - The floorplan script computes the fill from the netlist without tap and
   tie cells, about 0.5 points below the target check.
-- Setup has +0.095 ns at the slow corner in release 1.1, and the flow's
+- Setup has +0.068 ns at the slow corner in release 1.1, and the flow's
   estimates read register-to-register setup about 0.3 ns better than
   sign-off, so the ECO stage is needed on every build
   (`runs/flow_correlation.rst`). The ECO's repair sizes only its own cells,
-  so it can't win back the 22 ps that its copied gate costs the
+  so it can't win back the 23 ps that its copied gate costs the
   ``bank_held[1]`` path.
 - Release 1.0 layouts are not repeatable file for file on this machine: two
-  release builds gave the same database, and a third, run beside other jobs,
-  routed differently after a clock tree that differs only as a file.
+  release builds gave the same database, and two more, run beside other
+  jobs, each routed differently (setup +0.118 and +0.091 ns against +0.077
+  ns), one of them after a clock tree that differs only as a file.
 - A threshold for each axis helps little where the grids themselves differ:
   in the model experiment of the specification, section 2.6, it cut the bad
   decodes at a 10% slope from 15 to 1 in 200 on matched grids, but only from
@@ -305,8 +313,9 @@ with its gates, the floorplan and scan target check, `signoff run --early`
 on the placed database, and the power check's damaged inputs. For release
 1.1 it applies the patch, runs the patched model tests, the release 1.1
 configuration's lock, design and bench, and the probe bench on the patched
-copy. It took 19 min 9 s on a clean
-clone of commit 4055d52 with an empty HOME.
+copy. It took 19 min 9 s on a clean clone of commit 4055d52 with an empty
+HOME, and 29 min 3 s on commit c058630, which added the probe bench on the
+patched copy, beside the last hour of a release run.
 
 `make signoff` is the sign-off run: it builds release 1.0 from the checkout
 to GDS with its ECO stage, builds the release 1.1 ECO on it, runs
