@@ -313,9 +313,10 @@ with its gates, the floorplan and scan target check, `signoff run --early`
 on the placed database, and the power check's damaged inputs. For release
 1.1 it applies the patch, runs the patched model tests, the release 1.1
 configuration's lock, design and bench, and the probe bench on the patched
-copy. It took 19 min 9 s on a clean clone of commit 4055d52 with an empty
-HOME, and 29 min 3 s on commit c058630, which added the probe bench on the
-patched copy, beside the last hour of a release run.
+copy. It took 27 min 31 s on a clean clone of commit 8e53f49 with an empty
+HOME and nothing else running, against 19 min 9 s on commit 4055d52, before
+the probe bench on the patched copy and the edge stages of the axis run were
+added.
 
 `make signoff` is the sign-off run: it builds release 1.0 from the checkout
 to GDS with its ECO stage, builds the release 1.1 ECO on it, runs
