@@ -114,6 +114,17 @@ pins must still lead the mean register arrival (specification, read
 timing section). The gate for each SRAM now drives a longer wire, and the
 tap choice of release 1.0 still sets its lead.
 
+The small port gates (pixel pair, configuration word, result record) have
+short branches, and at the hub their port registers are clocked early: in
+routed run E the pixel pair came 0.533 ns before the mean register arrival
+at the slow corner, over the port-skew limit of 0.5 ns. The repair stage
+therefore puts sg13g2_buf_2 cells after such a gate's output, one at a time,
+until its earliest port register is within 0.30 ns of the mean (slow corner,
+with the repair's own parasitics). A cell is added only while the gate's
+latest port register is at most 0.12 ns after the mean. A port register is one that a data input reaches, or that
+reaches an output, through logic alone. The added cells are behind the gate,
+so they draw nothing at idle.
+
 4. Gated tree
 =============
 
@@ -150,9 +161,19 @@ idle.
 
 After routing and the timing repair of release 1.0's ECO stage, cells with
 setup slack to spare are sized down on the routed database with the
-extracted parasitics of each corner, in a scripted stage. The setup margin
-of the repair (0.1 ns) and the hold margin (0.05 ns) stay, so that no margin
-of the locked limits is spent.
+extracted parasitics of each corner, in a scripted stage (``flow/v1_2/eco.tcl``).
+No margin of the locked limits is spent:
+
+- setup is repaired by sizing to a margin of 0.2 ns before recovery and
+  again after it, and hold to 0.05 ns;
+- recovery leaves alone every cell on a path within 0.3 ns of its limit,
+  since on its own it took the worst path below its margin, and the routed
+  result then failed setup at sign-off (run F1 of the run record);
+- the design rules are repaired after recovery, and each SRAM pin is then
+  held to 85% of the SRAM's own slew and capacitance limits at the slow
+  corner (0.5952 ns, 64 fF): an input pin's driver is sized up, and an
+  output pin's net gets a buffer at the pin. Run E had one address pin and
+  one data output over those limits after recovery.
 
 7. Spare cells
 ==============

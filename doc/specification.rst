@@ -806,6 +806,16 @@ slow corner, the SRAM pin buffers included. The ungated flip-flops' old
 branch is removed with its nets in name order, so that a rebuild gives the
 same database.
 
+The port gates' branches are short, so at the hub their port registers
+would be clocked well before the mean register arrival. The repair stage on
+the routed database puts sg13g2_buf_2 cells after the output of each root
+gate with port registers, one at a time, until the earliest of them is
+within 0.30 ns of the mean at the slow corner, and adds none while the
+gate's latest port register is more than 0.12 ns after the mean. A port
+register is one that a data input reaches, or that reaches an output,
+through logic alone. The cells are behind the gates and draw nothing at
+idle.
+
 Release 1.2 also adds three register-group gates in an RTL patch of its own
 (``flow/v1_2/power_gating.patch``), applied after the release 1.1 patch. The
 front end's event gate, below its unit gate, clocks the 47 front-end
