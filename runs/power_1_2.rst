@@ -223,3 +223,50 @@ The picture ``6_final_1_2.png`` (``make layout-image-1_2``) shows run E's
 layout with its spare cells in orange. The grid spans every row south of the
 SRAM band, so the spares at the west and east ends lie beside empty rows
 rather than among the logic.
+
+7. Repair runs F1 and F2
+========================
+
+Runs F1 and F2 repeat only the repair stage (``flow/v1_2/eco.tcl``) on run
+E's routed database, in a copy of its build, and were judged by sign-off's
+placement, electrical, slack, corner, clock, constraint, exception, SDC and
+power checks.
+
+Run F1 added two steps to the stage. After each root gate with port
+registers, sg13g2_buf_2 cells were put one at a time until its earliest port
+register was within 0.30 ns of the mean arrival: three after the pixel gate,
+two after the configuration word gate and two after the result record's
+unit gate. Each SRAM pin was held to 85% of the SRAM's own slew and
+capacitance limits: nine address drivers were sized up and five data outputs
+got a buffer at the pin. Recovery's margin was raised from 0.1 to 0.2 ns.
+Sign-off then passed the clock and electrical checks (port skew 0.311 ns at
+the slow corner), but setup failed::
+
+    fail setup/func/slow_1p08V_125C: -0.038989 ns (at least 0), u_front_end.bank_held[1]$_DFFE_PN0P_/Q
+         to u_correlator.sample[17]$_DFF_PN0_/D; 1 of 6210 endpoints miss
+
+Recovery does not hold its margin: the stage's own timing had that path at
++0.103 ns before recovery and +0.061 ns after it, with 404 cells sized down.
+On the routed result a sg13g2_nand2_1 on the path drove 206 fF with a slew of
+1.9 ns.
+
+Run F2 (commit bd4890a) keeps every cell on a path within 0.3 ns of its
+limit out of recovery (54 cells), and sizes for setup to a margin of 0.2 ns
+before recovery and again after the SRAM pin step. Sign-off passed every
+check that it ran:
+
+==========================================  ==========  ==========
+Figure                                      Run E       Run F2
+==========================================  ==========  ==========
+Port skew, func, slow corner                0.533 ns    0.311 ns
+Worst SRAM pin slew, slow corner            0.603 ns    0.492 ns
+Pins over a slew or capacitance limit       2           0
+Setup, func, slow corner                    +0.011 ns   +0.127 ns
+Hold, worst corner and mode                 +0.061 ns   +0.042 ns
+Sign-off power_mw                           9.783 mW    9.791 mW
+Cell area                                   530,900     531,060
+==========================================  ==========  ==========
+
+Hold is now the pixel pair's scan input (``fill_black_level[0]`` to
+``pixel_pair[13]``, SCD) at the fast corner, which the later pixel clock
+brings 0.02 ns closer.

@@ -35,3 +35,21 @@ nefyn_apd_1_1,setup_slack_ns,0.048254
 nefyn_apd_1_1,synth_cells,44388
 nefyn_apd_1_1,timed_endpoints,21114
 nefyn_apd_1_1,wire_length_um,1.7006e+06
+nefyn_apd_1_2,bench_dropped_pixels,0
+nefyn_apd_1_2,bench_frame_cycles,32768
+nefyn_apd_1_2,bench_latency_cycles,2635
+nefyn_apd_1_2,bench_power_from_ns,286440
+nefyn_apd_1_2,bench_power_to_ns,1.10571e+06
+nefyn_apd_1_2,cell_area_um2,531064
+nefyn_apd_1_2,core_area_um2,1.9092e+06
+nefyn_apd_1_2,die_area_um2,1.98952e+06
+nefyn_apd_1_2,excepted_endpoints,5960
+nefyn_apd_1_2,exceptions,7
+nefyn_apd_1_2,hold_slack_ns,0.041838
+nefyn_apd_1_2,max_delays_ns,5
+nefyn_apd_1_2,period_ns,8.333
+nefyn_apd_1_2,power_mw,9.79135
+nefyn_apd_1_2,setup_slack_ns,0.127352
+nefyn_apd_1_2,synth_cells,43490
+nefyn_apd_1_2,timed_endpoints,21144
+nefyn_apd_1_2,wire_length_um,1.63211e+06
