@@ -68,10 +68,10 @@ Clock leaf drivers                            610           0.801     0.000     
 Clock dummy loads                             98            0.005     0.000     0.003
 Flip-flop clock pins                          2,908         1.490     0.070     0.784
 Flip-flop data (D, Q and scan pins)           2,908         0.505     0.004     0.339
-Logic                                         31,758 1.016  0.004     0.573
+Logic                                         31,758        1.016     0.004     0.573
 Repair buffers (placement, routing)           2,980         0.533     0.000     0.270
 Hold buffers                                  256           0.033     0.000     0.021
-Standard cells                                5.231         0.470     3.015
+Standard cells                                              5.231     0.470     3.015
 ============================================  ============  ========  ========  ========
 
 The clock network ahead of the flip-flops' pins draws 1.65 mW at full load,

@@ -14,10 +14,10 @@ functional ECO on the routed release 1.0 layout, which keeps every release 1.0
 cell in its place. Each release was signed off by one ``make signoff`` from a
 clean clone of its commit, placed beside the locked limits.
 
-1. Release 1.1
+2. Release 1.1
 ==============
 
-1.1 Change
+2.1 Change
 ----------
 
 Release 1.1 is commit aef2253. The change leaves ``rtl/`` as frozen for release
@@ -29,7 +29,7 @@ E1 to E9). The release 1.1 testbench keeps every release 1.0 run. Only the
 config run's probe of a bad address moved from 0x0A to 0x0B, because 0x0A is
 now a register.
 
-1.2 Release run
+2.2 Release run
 ---------------
 
 The release run of commit aef2253 built release 1.0 from the checkout, built
@@ -69,7 +69,7 @@ hand-off and its checks, release 1.0 and 1.1       6 min 4 s and 4 min 52 s
 total                                              3 h 48 min 54 s
 =================================================  ====================
 
-1.3 ECO
+2.3 ECO
 -------
 
 The ECO added the 450 cells listed below. It moved, resized and removed no
@@ -90,7 +90,7 @@ total                                                 450
 Setup fell from +0.091 to +0.068 ns against the release 1.0 layout of the same
 run, on the same worst path, because one copied gate loads ``bank_held[1]``.
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 The release 1.1 manifest (``build/handoff-1_1``) names the judged database,
@@ -107,10 +107,10 @@ nefyn_apd_slow.func.lib    b37dcd8027f7dd03
 nefyn_apd_fast.func.lib    85fc88565dacc59b
 =========================  ==========================
 
-1.5 Repeatability
+2.5 Repeatability
 -----------------
 
-These checksums, and those of release 1.0 in section 2.2, belong to one
+These checksums, and those of release 1.0 in section 3.2, belong to one
 machine's build. Release 1.0 layouts differ from build to build on this
 machine. The release 1.0 database of the release run of aef2253
 (``f00b111da2804b3e…``, setup +0.091 ns) differs from that of the release 1.0
@@ -126,7 +126,7 @@ The ECO finds what it touches by register, net and module name, and by free
 space. It therefore runs on whichever release 1.0 database the build made,
 and it did so on three.
 
-1.6 Continuous integration
+2.6 Continuous integration
 --------------------------
 
 On a clean clone with an empty HOME and nothing else running, ``.ci/run``
@@ -134,14 +134,117 @@ took 27 min 31 s on commit 8e53f49, which came after the release commit. On a
 clean clone of commit 4055d52 it took 19 min 9 s, before the probe bench on
 the patched copy and the edge stages of the axis run were added.
 
-2. Release 1.0
+2.7 Targets and results
+-----------------------
+
+The targets of the specification and the locked limits are listed below with
+the figures of the release run of release 1.1, one ``make signoff`` from a
+clean clone of commit aef2253 placed beside the locked limits. The last
+column names the check of that run. Power is at the typical corner (1.20 V,
+25 C) on gate-level activity of the routed ECO netlist, without glitch
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 34 20
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Check
+   * - Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func
+     - 0 ns at 8.333 ns
+     - +0.068 ns
+     - slack
+   * - Setup, shift at 25 MHz
+     - 0 ns
+     - +1.350 ns (rst_n, 5 ns bound)
+     - slack
+   * - Hold, slow, typical and fast corners, func and shift
+     - 0 ns
+     - +0.052 ns
+     - slack
+   * - Clock slew, fanout, slew, capacitance
+     - sign-off and Liberty limits
+     - met, clock slew 116 ps typical
+     - clocks, electrical
+   * - Frame rate
+     - 32,768 cycles a frame
+     - 32,768
+     - bench workload
+   * - Latency after the last pixel
+     - 3,200 cycles at BINS = 4
+     - 2,635
+     - bench workload
+   * - Dropped pixels at full rate
+     - 0
+     - 0
+     - bench workload
+   * - Size
+     - about 31,000 cells, BINS 3 to 6
+     - BINS = 4, release 1.0's 42,865 synthesized cells plus 450 from the ECO
+     - frozen
+   * - Outline, frozen at RTL freeze
+     - 1,989,500 to 1,989,530 um2
+     - 1,784.16 x 1,115.10 um (1,989,517 um2), unchanged
+     - goals, frozen
+   * - ECO cells added, moved, removed
+     - at most 480, 0, 0 (change plan, section 9)
+     - 450, 0, 0, with 954 nets routed again
+     - frozen, goals
+   * - Gated flip-flops
+     - at least 85%
+     - 99.6% (13 ungated of 2,908)
+     - ``final-power-1_1``
+   * - Full-load power
+     - none
+     - 10.682 mW, 5.231 mW in standard cells (sign-off 10.699 mW)
+     - ``final-power-1_1``, power
+   * - Idle power
+     - at most 15% (standard cells)
+     - 9.0% (0.470 mW)
+     - ``final-power-1_1``
+   * - Half-rate power
+     - at most 60% (standard cells)
+     - 57.6% (3.015 mW)
+     - ``final-power-1_1``
+   * - Coverage
+     - 90% of lines and branches
+     - 100% of lines, 97.9% of branches
+     - coverage
+   * - Mutants
+     - 85% of 30 and 70% of 20 caught
+     - 27 of 30 and 16 of 20 (release 1.0's seven survivors)
+     - mutants
+   * - Control outputs after reset, four-state
+     - none unknown
+     - none unknown
+     - ``reset-xcheck-1_1``
+   * - Scan
+     - 8 chains, shift at 25 MHz
+     - 8 chains of 363 to 364 flip-flops, no mismatch
+     - ``final-scan-shift-1_1``
+   * - Static IR drop, fed at the TopMetal2 crossings
+     - 3% per rail (36 mV)
+     - 0.073% (0.873 mV) VSS, 0.029% (0.346 mV) VDD, as in release 1.0 of the same run
+     - ir
+   * - DRC and LVS with the kit's decks
+     - clean
+     - clean (SRAM insides are the kit's, density not checked)
+     - drc, lvs
+   * - TopMetal2
+     - none in the block, TM2.bR
+     - no TopMetal2 shape
+     - ``final-tm2-spacing-1_1``
+
+3. Release 1.0
 ==============
 
-2.1 Release run
+3.1 Release run
 ---------------
 
 Release 1.0 is commit 423f1b4, and it still builds from the tree. The release
-run of release 1.1 rebuilt it and signed it off again (section 1.2). Its own
+run of release 1.1 rebuilt it and signed it off again (section 2.2). Its own
 release run was one ``make signoff`` from a clean clone of that commit (run
 record "Release sign-off runs with port gates"), with the verdict line below.
 
@@ -168,7 +271,7 @@ hand-off and its checks    4 min 3 s
 total                      2 h 41 min 8 s
 =========================  ====================
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 The hand-off manifest heads the views "SIGNED OFF". It names the commit
@@ -188,7 +291,7 @@ nefyn_apd_slow.func.lib    4a4add210037e570
 nefyn_apd_fast.func.lib    ec0030010ac3c035
 =========================  ==========================
 
-2.3 Closed items
+3.3 Closed items
 ----------------
 
 The items closed in this release are listed below.
@@ -205,7 +308,7 @@ The items left open are those under the known weaknesses in the README. CI
 passed on the release commit in 17 min 59 s, on a clean clone with an empty
 HOME.
 
-2.4 RTL freeze
+3.4 RTL freeze
 --------------
 
 The RTL was frozen at commit 1e37f56. After the freeze, an RTL change needs a
@@ -214,7 +317,7 @@ record. One such change was made, the port gates of commits 64ca1c2 and
 f9f0e8b, for the power report of the release run of commit 7231453 (run record
 "Port gates for the pixel pair and the word", design review finding F9).
 
-2.5 Targets and results
+3.5 Targets and results
 -----------------------
 
 The targets of the specification and the locked limits are listed below with
@@ -317,7 +420,7 @@ glitch power.
      - no TopMetal2 shape
      - 423f1b4, release run, ``make tm2-spacing``
 
-3. Releases 1.0 and 1.1 signed off again
+4. Releases 1.0 and 1.1 signed off again
 ========================================
 
 Releases 1.0 and 1.1 keep a make target of their own, ``make
@@ -353,5 +456,5 @@ Judged database, SHA-256               03ef8abce693...   467df631b9ed...
 The release 1.0 database is the one that the release run of commit 423f1b4
 judged, byte for byte, so this build repeated release 1.0. The release 1.1
 ECO was built on it and differs from the release run of commit aef2253,
-whose release 1.0 database had routed differently (section 1.5).
+whose release 1.0 database had routed differently (section 2.5).
 

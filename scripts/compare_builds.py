@@ -35,7 +35,16 @@ def spef_digest(path):
     return hashlib.sha256(text).hexdigest()
 
 
+def netlist_digest(path):
+    # Yosys writes each cell's source position with the path of the build
+    # folder, which differs between two checkouts of one commit.
+    text = re.sub(rb'\(\* src = "[^"]*" \*\)', b"(* src *)", path.read_bytes())
+    return hashlib.sha256(text).hexdigest()
+
+
 def digest(path):
+    if path.suffix == ".v":
+        return netlist_digest(path)
     if path.suffix == ".gds":
         return gds_digest(path)
     if path.suffix == ".spef":
@@ -74,7 +83,7 @@ def main():
     if differing:
         print(f"compare_builds.py: {len(differing)} of {len(names)} stage files differ, first {differing[0]}")
         sys.exit(1)
-    print(f"compare_builds.py: all {len(names)} stage files are the same (GDS dates and SPEF *DATE left out)")
+    print(f"compare_builds.py: all {len(names)} stage files are the same (GDS dates, SPEF *DATE and netlist source paths left out)")
 
 
 if __name__ == "__main__":

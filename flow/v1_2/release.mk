@@ -293,7 +293,9 @@ compare-builds-1_2:
 	python3 scripts/compare_builds.py $(V1_2_RESULTS) $(COMPARE_BUILD)/results/ihp-sg13g2/nefyn_apd/v1_2
 	python3 scripts/compare_builds.py $(V1_2_ECO_RESULTS) $(COMPARE_BUILD)/results/ihp-sg13g2/nefyn_apd/v1_2_eco
 
-# A copy of the placed database with one byte changed must be found.
+# A copy of the placed database with one byte changed must be found, and so
+# must a synthesized netlist with one cell's type changed, while a netlist
+# whose source paths name another build folder must compare the same.
 compare-builds-1_2-fails:
 	rm -rf $(COMPARE_FAULTS) && mkdir -p $(COMPARE_FAULTS)/first $(COMPARE_FAULTS)/second
 	cp $(V1_2_RESULTS)/3_place.odb $(V1_2_RESULTS)/3_place.sdc $(COMPARE_FAULTS)/first/
@@ -301,6 +303,14 @@ compare-builds-1_2-fails:
 	printf 'x' | dd of=$(COMPARE_FAULTS)/second/3_place.odb bs=1 seek=1000 conv=notrunc status=none
 	! python3 scripts/compare_builds.py $(COMPARE_FAULTS)/first $(COMPARE_FAULTS)/second > $(COMPARE_FAULTS)/compare.log
 	grep "first 3_place.odb" $(COMPARE_FAULTS)/compare.log
+	rm -rf $(COMPARE_FAULTS)/first/* $(COMPARE_FAULTS)/second/*
+	cp $(V1_2_RESULTS)/1_2_yosys.v $(COMPARE_FAULTS)/first/
+	sed 's|/v1_2/src/rtl/|/other-build/v1_2/src/rtl/|' $(V1_2_RESULTS)/1_2_yosys.v > $(COMPARE_FAULTS)/second/1_2_yosys.v
+	! cmp -s $(COMPARE_FAULTS)/first/1_2_yosys.v $(COMPARE_FAULTS)/second/1_2_yosys.v
+	python3 scripts/compare_builds.py $(COMPARE_FAULTS)/first $(COMPARE_FAULTS)/second > $(COMPARE_FAULTS)/compare.log
+	sed -i '0,/sg13g2_nand2_1 /s//sg13g2_nand2_2 /' $(COMPARE_FAULTS)/second/1_2_yosys.v
+	! python3 scripts/compare_builds.py $(COMPARE_FAULTS)/first $(COMPARE_FAULTS)/second > $(COMPARE_FAULTS)/compare.log
+	grep "first 1_2_yosys.v" $(COMPARE_FAULTS)/compare.log
 
 # ------------------------------------------------------------------------------
 # Layout picture
