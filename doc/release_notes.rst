@@ -7,12 +7,205 @@
 nefyn_apd release notes
 ===========================
 
-nefyn_apd has two signed-off releases. Release 1.0 is the block hardened from
-the frozen RTL. Release 1.1 gives each axis a slicer threshold of its own
+nefyn_apd has three signed-off releases. Release 1.0 is the block hardened
+from the frozen RTL. Release 1.1 gives each axis a slicer threshold of its own
 (THRESHOLD_Y at address 0x0A, interface definition, section 4) and is a
 functional ECO on the routed release 1.0 layout, which keeps every release 1.0
-cell in its place. Each release was signed off by one ``make signoff`` from a
-clean clone of its commit, placed beside the locked limits.
+cell in its place. Release 1.2 is a new layout of the release 1.1 function, pin
+for pin as release 1.1, at lower standard-cell power. Each release was signed
+off by one ``make signoff`` from a clean clone of its commit, placed beside the
+locked limits.
+
+1. Release 1.2
+==============
+
+1.1 Change
+----------
+
+Release 1.2 is commit f4b7708. It is a new layout of exactly the release 1.1
+function, in the frozen outline and pin for pin as release 1.1, at lower
+standard-cell power (release 1.2 change plan). Its RTL is release 1.1's with
+the clock-gating patch ``flow/v1_2/power_gating.patch`` applied after the
+release 1.1 patch. The flow, its hooks, the repair stage and the project
+checks of release 1.2 sit in ``flow/v1_2``, beside those of release 1.0, and
+releases 1.0 and 1.1 still build and sign off (section 4). The plan was
+reviewed before the layout changed, and its RTL patch after it was written
+(design review, section 6, findings F1 to F6 and G1).
+
+The levers, from the breakdown of release 1.1's power (section 1.4), and
+the fix that the hub needed:
+
+- the fifteen root gates at a clock hub by the root, so that the ungated trunk
+  is short (specification, section 8.5);
+- a clock tree with no dummy loads, sg13g2_buf_4 leaves, and its buffers
+  sized down after the tree as far as slew allows;
+- three register-group gates in the RTL patch: the front end's event gate
+  and a read-capture gate below each row SRAM gate;
+- sizing down on the routed database in the repair stage, kept off every
+  path within 0.3 ns of its limit;
+- delay cells after the port gates at the hub, so that the port registers
+  stay within the port-skew limit (specification, section 8.5).
+
+The layout also carries 300 spare cells (specification, section 10.5).
+
+1.2 Release run
+---------------
+
+The release run was one ``make signoff`` from a clean clone of commit
+f4b7708 placed beside the locked limits, with 8 threads and other runs on
+the machine: a second build of the same commit (section 1.6), sign-off's
+DRC and LVS on run F2 and a CI run. It ran 3 h 13 min 27 s (11:54:52 to
+15:08:19), make exited 0, and it gave the verdict line below.
+
+::
+
+    SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt, levels
+
+The lock was judged, and every project check passed on the layout: the scan
+shift through all eight chains (363 or 364 flip-flops each, on the netlist
+less its spares), the four-state reset run, the power targets, the TopMetal2
+spacing, the target check (fill 53.01% at the floorplan, reported), the
+spare cells and the patch proof. The hand-off manifest heads the views
+"SIGNED OFF". Every hand-off check passed, the abstract's outline, pins and
+pin order equal release 1.1's, every damaged copy failed, and the probe
+bench passed on the patched RTL and failed on both of its damaged copies.
+Nothing stood in ``signoff/pending`` or ``tb/pending``.
+
+The stages took the times below.
+
+=================================================  ====================
+Stage                                              Time
+=================================================  ====================
+synthesis and floorplan                            1 min 37 s
+placement                                          4 min 28 s
+clock tree                                         4 min 4 s
+global route                                       5 min 48 s
+detailed route and finish                          26 min 29 s
+repair stage, with its extraction, route and GDS   24 min 19 s
+sign-off command                                   1 h 42 min 22 s
+project checks                                     8 min 24 s
+hand-off and its checks                            4 min 19 s
+probe bench and its damaged copies                 11 min 37 s
+total                                              3 h 13 min 27 s
+=================================================  ====================
+
+The repair stage put seven delay cells after three port gates (port skew
+0.310 ns at the slow corner), kept 54 cells out of recovery, which sized
+down 398, sized up the drivers of 35 SRAM input pins (17 of them at the
+table SRAM) and put a buffer at five SRAM data outputs. It added 57 cells
+in all and routed 868 nets again.
+
+1.3 Targets and results
+-----------------------
+
+The figures of the release run are in the README's targets table, and those
+of release 1.1 in section 2.7. The release 1.2 targets are met as below
+(standard cells, typical corner, gate-level activity of the routed netlist
+over the testbench's window, ``make final-power-1_2``).
+
+==============================  ================  ================  ========================
+Figure                          Release 1.1       Release 1.2       Target
+==============================  ================  ================  ========================
+Standard-cell power, full load  5.231 mW          4.323 mW          at most 4.70 mW
+Standard-cell power, idle       0.470 mW          0.306 mW          at most 0.35 mW
+Idle / full load                9.0%              7.1%              at most 15%
+Half rate / full load           57.6%             57.4%             at most 60%
+Gated flip-flops                99.6%             99.6%             at least 85%
+Sign-off power (goal power_mw)  10.699 mW         9.791 mW          at most 10.17 mW
+Setup, func, slow corner        +0.068 ns         +0.127 ns         at least 0
+Hold, worst corner and mode     +0.052 ns         +0.042 ns         at least 0
+Frame, latency, dropped pixels  32,768, 2,635, 0  32,768, 2,635, 0  32,768, at most 3,200, 0
+==============================  ================  ================  ========================
+
+1.4 Power by part
+-----------------
+
+``scripts/power_breakdown.tcl`` splits the standard-cell power by part, on
+the routed netlist with its extracted parasitics and its gate-level activity
+(full load, in mW). Release 1.1 is the release run of commit aef2253, and
+release 1.2 the repair run F2 (run record "Release 1.2: power of the tree",
+section 7), whose database the release run rebuilt byte for byte.
+
+============================================  ===========  ===========  ===========  ===========
+Part                                          1.1, full    1.2, full    1.1, idle    1.2, idle
+============================================  ===========  ===========  ===========  ===========
+Clock trunk, ungated, port to the root gates  0.365        0.201        0.365        0.201
+Clock gates of the SRAMs                      0.040        0.072        0.012        0.013
+Clock gates of the registers                  0.055        0.059        0.014        0.014
+Clock branch buffers behind the gates         0.302        0.244        0.000        0.000
+Clock balancing chains behind the gates       0.086        0.075        0.000        0.000
+Clock leaf drivers                            0.801        0.380        0.000        0.000
+Clock dummy loads                             0.005        0.000        0.000        0.000
+Flip-flop clock pins                          1.490        1.162        0.070        0.070
+Flip-flop data (D, Q and scan pins)           0.505        0.593        0.004        0.004
+Logic                                         1.016        1.005        0.004        0.004
+Repair buffers (placement, routing)           0.533        0.505        0.000        0.000
+Hold buffers                                  0.033        0.026        0.000        0.000
+Standard cells                                5.231        4.324        0.470        0.306
+============================================  ===========  ===========  ===========  ===========
+
+The leaf drivers halve with sg13g2_buf_4 leaves and no dummy loads, the
+flip-flop clock pins fall with the three new gates and the trunk with the
+hub. The SRAM gates now drive the long wires to their SRAMs, which the trunk
+drove before. Flip-flop data rises by 0.09 mW, and its cause was not
+traced.
+
+1.5 Hand-off views
+------------------
+
+The release 1.2 manifest (``build/handoff-1_2``) names the judged database,
+SHA-256 ``4874a1519773e848…``, and the views listed below. The pin order
+equals release 1.1's, and the LEF abstract has release 1.1's outline, pins
+and pin shapes, with other obstructions.
+
+=========================  ==========================
+View                       SHA-256 (first 16 digits)
+=========================  ==========================
+nefyn_apd.gds              544417e752828497
+nefyn_apd.lef              47b9f0f98af1f513
+nefyn_apd.pin_order        49ed60279200a974
+nefyn_apd.v                234d4a7349049458
+nefyn_apd_slow.func.lib    6c8e270c625ae0d1
+nefyn_apd_fast.func.lib    352417773f50788e
+=========================  ==========================
+
+1.6 Repeatability
+-----------------
+
+A second clean clone of the release commit built the layout with
+``make v1_2-layout NUM_CORES=8`` beside the release run (12:24:15 to
+13:34:52). ``scripts/compare_builds.py`` found every stage file of the two
+builds the same: the 36 files of the flow and the 13 of the repair stage,
+with the GDS write dates, the SPEF ``*DATE`` lines and the synthesized
+netlist's source paths, which name the build folder, left out. The judged
+database of both is ``4874a1519773e848…``.
+
+Against the build of run E (commit 1fe7792, whose flow inputs are the same),
+only the global-route database differed: 67 access points of antenna cells,
+with the same places and layers, had other ids. The router's pin access
+makes them with several threads. Every later file of the flow matched, and
+the repair stage's files matched those of run F2. This was not fixed, and a
+rebuild may therefore differ in that one file.
+
+1.7 Continuous integration
+--------------------------
+
+``.ci/run`` passed on a clean clone of commit 68f56a2 with an empty HOME in
+9 min 9 s, beside the last checks of the release run. It covers release 1.2
+in full up to placement (bench, coverage, mutants, the flow through global
+placement with its gates, the early sign-off run, the target check, the
+patch proof and the probe bench) and holds the inputs of releases 1.0 and
+1.1 to their digests.
+
+1.8 Open items
+--------------
+
+- Hold is +0.042 ns, at the fast corner on the pixel pair's scan input.
+- The flip-flop data part of the power rose by 0.09 mW, and its cause was
+  not traced.
+- The global-route database is not repeatable file for file (section 1.6).
+- The spares at the west and east ends of the grid stand beside empty rows.
+- Every other known weakness in the README stands.
 
 2. Release 1.1
 ==============

@@ -44,6 +44,10 @@ release run, 1.0 and 1.1   aef2253  1.1 ECO, GDS    +0.068     0        +0.052  
 1.2 route, sized down      4268a1c  1.2 ECO, GDS    +0.039     0        +0.047      0         --         see power_1_2.rst
 1.0 and 1.1 again          dd73403  1.1 ECO, GDS    +0.056     0        +0.056      0         0          530,805 cells, 1,989,517 die
 1.2 route, RTL gates       1fe7792  1.2 ECO, GDS    +0.011     0        +0.061      0         --         530,900 cells, 1,989,517 die
+1.2 repair F1              --       1.2 ECO, GDS    -0.039     -0.039   +0.042      0         --         see power_1_2.rst
+1.2 repair F2, recorded    bd4890a  1.2 ECO, GDS    +0.127     0        +0.042      0         0          531,064 cells, 1,989,517 die
+release run, 1.2           f4b7708  1.2 ECO, GDS    +0.127     0        +0.042      0         0          531,064 cells, 1,989,517 die
+second build, 1.2          f4b7708  1.2 ECO, GDS    +0.127     0        +0.042      --        --         same files as the release run
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
 The first release run with the port gates (d7de2e4) failed only sign-off's
@@ -63,4 +67,8 @@ of aef2253, the release of 1.1 (release 1.0: setup +0.091 ns, hold +0.052 ns,
 1.0 of the same run: setup +0.077 ns, hold +0.055 ns, 522,525 um2, the
 database of the release run of 423f1b4). The release 1.2 routes were made
 from clean clones or build folders of their own and judged by sign-off
-without DRC, LVS and the testbench checks (``power_1_2.rst``).
+without DRC, LVS and the testbench checks (``power_1_2.rst``), except run F2,
+whose sign-off runs also took DRC, LVS and the testbench, and the release
+run of f4b7708, which took every check. Runs F1 and F2 repeat only the
+repair stage on the routed database of run E (1fe7792); F1's stage was a
+working copy that was never committed, and F2's is that of bd4890a.

@@ -228,7 +228,8 @@ rather than among the logic.
 ========================
 
 Runs F1 and F2 repeat only the repair stage (``flow/v1_2/eco.tcl``) on run
-E's routed database, in a copy of its build, and were judged by sign-off's
+E's routed database, in a copy of its build, with 8 threads. Run F1's stage
+was a working copy that was never committed. Both were judged by sign-off's
 placement, electrical, slack, corner, clock, constraint, exception, SDC and
 power checks.
 
@@ -264,9 +265,26 @@ Pins over a slew or capacitance limit       2           0
 Setup, func, slow corner                    +0.011 ns   +0.127 ns
 Hold, worst corner and mode                 +0.061 ns   +0.042 ns
 Sign-off power_mw                           9.783 mW    9.791 mW
-Cell area                                   530,900     531,060
+Cell area (um2)                             530,900     531,064
 ==========================================  ==========  ==========
 
 Hold is now the pixel pair's scan input (``fill_black_level[0]`` to
 ``pixel_pair[13]``, SCD) at the fast corner, which the later pixel clock
 brings 0.02 ns closer.
+
+Run F2's layout was then judged by sign-off's DRC, LVS, equivalence, RTL,
+structure and crossing checks (all passed, DRC 4,909 s with 4 threads), and
+its figures were recorded with ``signoff run --record`` and committed in
+f4b7708.
+The project's power check on it gave 4.323 mW at full load and 0.306 mW at
+idle in standard cells (7.1%), and 57.4% at half rate.
+
+8. Release run
+==============
+
+The release run of commit f4b7708 (release notes, section 1.2) rebuilt the
+layout from a clean clone, and its routed database and every file of its
+repair stage were the same as run F2's. It gave
+``SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt,
+levels``, with every project check passed, in 3 h 13 min 27 s. A second
+clean clone of the same commit gave the same file at every stage.

@@ -14,112 +14,130 @@ position in grid periods (9.16 fixed point), the line pitch and a status word.
 The block runs at 120 MHz on IHP SG13G2, is built flat, and holds about 40,000
 standard cells and seven SRAMs.
 
-Release 1.1, a functional ECO on the routed release 1.0 layout, gives each
-axis a slicer threshold of its own (THRESHOLD_Y at 0x0A, interface
-definition, section 4). Its RTL is the patch `eco/axis_threshold.patch`, so
-the tree still builds release 1.0.
+Release 1.2 is the current release. It is a new layout of exactly the
+release 1.1 function, in the frozen outline and pin for pin as release 1.1,
+at lower standard-cell power: the clock gates sit at a hub by the clock root,
+the clock tree has no dummy loads and smaller buffers, an RTL patch adds
+three register-group clock gates, and cells with slack to spare are sized
+down on the routed database (release 1.2 change plan). It carries 300 spare
+cells for metal-only fixes (specification, section 10.5). Release 1.1, a
+functional ECO on the routed release 1.0 layout, gave each axis a slicer
+threshold of its own (THRESHOLD_Y at 0x0A, interface definition, section 4).
+The RTL of each later release is a patch (`eco/axis_threshold.patch`, then
+`flow/v1_2/power_gating.patch`), so the tree still builds releases 1.0 and
+1.1.
 
-![Final layout of release 1.1](runs/6_final_1_1.png)
+![Final layout of release 1.2](runs/6_final_1_2.png)
 
 The column SRAMs sit in the north band, the row SRAMs below them and the logic
-in the south half, by the pins on the south edge. The cells added by the ECO
-are drawn in orange, except the 42 repair buffers.
+in the south half, by the pins on the south edge. The clock hub lies on the
+corridor's centre line below the row SRAMs. The spare cells are drawn in
+orange.
 
 ## Targets and results
 
-The targets of the specification and the locked limits are listed below with
-the figures of the release run of release 1.1, one `make signoff` from a clean
-clone of commit aef2253 placed beside the locked limits. The last column names
-the check of that run. Power is at the typical corner (1.20 V, 25 C) on
-gate-level activity of the routed ECO netlist, without glitch power.
+The targets of the specification, the release 1.2 targets and the locked
+limits are listed below with the figures of the release run of release 1.2,
+one `make signoff` from a clean clone of commit f4b7708 placed beside the
+locked limits. The last column names the check of that run. Power is at the
+typical corner (1.20 V, 25 C) on gate-level activity of the routed netlist,
+without glitch power. Release 1.1's figures are in the release notes,
+section 2.
 
-| Target | Limit | Release 1.1 | Check |
+| Target | Limit | Release 1.2 | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.068 ns | slack |
-| Setup, shift at 25 MHz | 0 ns | +1.350 ns (rst_n, 5 ns bound) | slack |
-| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.052 ns | slack |
-| Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met, clock slew 116 ps typical | clocks, electrical |
+| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.127 ns | slack |
+| Setup, shift at 25 MHz | 0 ns | +2.494 ns (rst_n, 5 ns bound) | slack |
+| Hold, slow, typical and fast corners, func and shift | 0 ns | +0.042 ns (fast corner) | slack |
+| Port skew, func | 0.5 ns | 0.310 ns at the slow corner | clocks |
+| Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met, clock slew 104 ps typical | clocks, electrical |
 | Frame rate | 32,768 cycles a frame | 32,768 | bench workload |
 | Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | bench workload |
 | Dropped pixels at full rate | 0 | 0 | bench workload |
-| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, release 1.0's 42,865 synthesized cells plus 450 from the ECO | frozen |
-| Outline, frozen at RTL freeze | 1,989,500 to 1,989,530 um2 | 1,784.16 x 1,115.10 um (1,989,517 um2), unchanged | goals, frozen |
-| ECO cells added, moved, removed | at most 480, 0, 0 (change plan, section 9) | 450, 0, 0, with 954 nets routed again | frozen, goals |
-| Gated flip-flops | at least 85% | 99.6% (13 ungated of 2,908) | `final-power-1_1` |
-| Full-load power | none | 10.682 mW, 5.231 mW in standard cells (sign-off 10.699 mW) | `final-power-1_1`, power |
-| Idle power | at most 15% (standard cells) | 9.0% (0.470 mW) | `final-power-1_1` |
-| Half-rate power | at most 60% (standard cells) | 57.6% (3.015 mW) | `final-power-1_1` |
-| Coverage | 90% of lines and branches | 100% of lines, 97.9% of branches | coverage |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 16 of 20 (release 1.0's seven survivors) | mutants |
-| Control outputs after reset, four-state | none unknown | none unknown | `reset-xcheck-1_1` |
-| Scan | 8 chains, shift at 25 MHz | 8 chains of 363 to 364 flip-flops, no mismatch | `final-scan-shift-1_1` |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.073% (0.873 mV) VSS, 0.029% (0.346 mV) VDD, as in release 1.0 of the same run | ir |
-| DRC and LVS with the kit's decks | clean | clean (SRAM insides are the kit's, density not checked) | drc, lvs |
-| TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | `final-tm2-spacing-1_1` |
+| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 43,490 synthesized cells, 300 spare cells | size |
+| Outline, frozen at RTL freeze | 1,989,500 to 1,989,530 um2 | 1,784.16 x 1,115.10 um (1,989,517 um2), unchanged | goals |
+| Pins | release 1.1's, in order and shape | the same | `abstract-pins-1_2` |
+| Fill of the frozen core at the floorplan | reported (release 1.2 targets) | 53.01% | `final-targets-1_2` |
+| Gated flip-flops | at least 85% | 99.6% (13 ungated of 2,910, spares not counted) | `final-power-1_2` |
+| Standard-cell power, full load | at most 4.70 mW | 4.323 mW (9.774 mW with the SRAMs) | `final-power-1_2` |
+| Standard-cell power, idle | at most 0.35 mW, and 15% of full load | 0.306 mW, 7.1% | `final-power-1_2` |
+| Half-rate power | at most 60% (standard cells) | 57.4% (2.480 mW) | `final-power-1_2` |
+| Sign-off power | at most 10.17 mW (goal power_mw) | 9.791 mW | power, goals |
+| Coverage | 90% of lines and branches | 100% of lines, 97.8% of branches | coverage |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 17 of 20 | mutants |
+| Control outputs after reset, four-state | none unknown | none unknown from the first edge in reset | `reset-xcheck-1_2` |
+| Scan | 8 chains, shift at 25 MHz | 8 chains of 363 to 364 flip-flops, shifted without a mismatch; spares outside the chains | `final-scan-shift-1_2` |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.037% (0.448 mV) VSS, 0.032% (0.380 mV) VDD | ir |
+| DRC and LVS with the kit's decks | clean | clean (862 KLayout rules; SRAM insides are the kit's, density not checked) | drc, lvs |
+| TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | `final-tm2-spacing-1_2` |
 
 ## Status
 
-Release 1.0 (commit 423f1b4) and release 1.1 (commit aef2253) are signed off,
-each by its own release run. The run of aef2253 rebuilt release 1.0, built
-release 1.1 on it and gave
+Release 1.2 (commit f4b7708) is signed off by its release run, one
+`make signoff` from a clean clone of that commit placed beside the locked
+limits (3 h 13 min 27 s, release notes, section 1.2), which gave
 
-    SIGNOFF PASS nefyn_apd: 31 passed; not applicable: frozen, rebuilt, levels
-    SIGNOFF PASS nefyn_apd_1_1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt, levels
 
-with every project check passed on both layouts, both manifests headed
-"SIGNED OFF" and nothing in `signoff/pending`. The frozen check does not apply
-to release 1.0, which starts from no earlier layout. Rebuilt applies to
-neither, since no built view is committed, and levels to neither, since the
-block is flat with no hardened block inside. Both configurations waive the
-constant bits 26 to 29 and 31 of `rsp_data`, because no response word sets
-them.
+with every project check passed, the hand-off manifest headed
+"SIGNED OFF" and nothing in `signoff/pending` or `tb/pending`. Frozen does
+not apply, since release 1.2 is a new layout rather than an ECO; rebuilt
+does not, since no built view is committed; and levels does not, since the
+block is flat. The configuration waives the constant bits 26 to 29 and 31 of
+`rsp_data`, because no response word sets them.
 
-The commits after aef2253 add to the release 1.1 testbench and its faults and
-run the probe bench on the patched RTL. The patch's RTL, the ECO scripts and
-the layout are unchanged. These commits were checked by CI and by the
-testbench, coverage, gate-level, mutant and fault checks of `signoff`, but not
-by a release run. The items below remain open.
+Against release 1.1, standard-cell power falls from 5.231 to 4.323 mW at full
+load and from 0.470 to 0.306 mW at idle, and sign-off power from 10.699 to
+9.791 mW. Setup rises from +0.068 to +0.127 ns and hold falls from +0.052 to
++0.042 ns. The layout was built twice from the release commit with 8 threads
+on this machine: the two gave the same file at every stage (36 flow and 13
+repair files, GDS dates, SPEF dates and the netlist's source paths left out),
+judged database SHA-256 4874a1519773e848.... Its flow files also matched those
+of run E (commit 1fe7792, the same flow inputs) except the global-route
+database (known weaknesses), and its repair files matched those of run F2,
+which the repair stage made on run E's routed database.
 
-Releases 1.0 and 1.1 were signed off again by `make signoff-1_0-1_1` from a
-clean clone of commit dd73403, whose release 1.0 and 1.1 inputs equal every
-later commit's (4 h 36 min 50 s, both verdicts SIGNOFF PASS, every project
-check passed, both manifests SIGNED OFF; release notes, section 3). Its
-release 1.0 database is byte for byte the one that the release run of
+Releases 1.0 (commit 423f1b4) and 1.1 (commit aef2253) are signed off by
+their own release runs, and were signed off again by `make signoff-1_0-1_1`
+from a clean clone of commit dd73403, whose release 1.0 and 1.1 inputs equal
+every later commit's (4 h 36 min 50 s, both verdicts SIGNOFF PASS, every
+project check passed, both manifests SIGNED OFF; release notes, section 4).
+Its release 1.0 database is byte for byte the one that the release run of
 423f1b4 judged.
-
-Release 1.2, a new layout of the release 1.1 function at lower
-standard-cell power, is in work and not signed off. Its change plan, the two
-reviews of it (design review, section 6), its clock-gating RTL patch with the
-equivalence proof, its flow, checks and sign-off configuration are in place,
-and its runs are in the run record "Release 1.2: power of the tree". The
-routed run of commit 1fe7792 (run E) meets every power target: 4.316 mW in
-standard cells at full load (target 4.70), 0.304 mW at idle (0.35), 7.0% and
-57.4%, and 9.783 mW for sign-off (10.17). Sign-off failed it on the port
-skew of the pixel pair's registers (0.533 ns against 0.5), on one row SRAM
-pin's slew and one's capacitance (1% and 3% over), and its setup slack is
-+0.011 ns. It has had no DRC, LVS or testbench run, and no release run.
 
 ## Known weaknesses
 
 - The frozen core has little room. The release 1.0 netlist fills 52.69% of it
   at the target check (limit 53%) and release 1.1 adds 0.42 points, so release
-  1.1 can't be resynthesized into it. ABC's delay mapping moved the cell count
-  between 42,872 and 48,075 for changes of 52 flip-flops (run record "Port
-  gates for the pixel pair and the word").
+  1.1 could not be resynthesized into it under that limit. Release 1.2 fills
+  53.01% at its floorplan, which its targets report rather than hold to 53%.
+  ABC's delay mapping moved the cell count between 42,872 and 48,075 for
+  changes of 52 flip-flops (run record "Port gates for the pixel pair and the
+  word").
 - The floorplan script counts the fill without tap and tie cells, about 0.5
   points below the target check.
-- Setup has +0.068 ns at the slow corner, and the flow reads
-  register-to-register setup about 0.3 ns better than sign-off, so every build
-  needs the ECO stage (run record "Flow estimates against sign-off timing").
-  The ECO's repair sizes only its own cells and can't win back the 23 ps that
-  its copied gate costs the `bank_held[1]` path.
+- Release 1.1 has +0.068 ns setup at the slow corner, and the release 1.0
+  flow reads register-to-register setup about 0.3 ns better than sign-off, so
+  every build of releases 1.0 and 1.1 needs the ECO stage (run record "Flow
+  estimates against sign-off timing"). Release 1.2's repair stage reads
+  within 0.045 ns of sign-off (run D), but its power recovery took the worst
+  path from +0.103 to +0.061 ns in its own timing and to -0.039 ns at
+  sign-off (run F1), so recovery is now kept off every path within 0.3 ns of
+  its limit. The worst path of every release is `bank_held[1]` to the
+  correlator's `sample[17]`, whose nets cross from the front end to the
+  correlator.
 - Release 1.0 layouts are not repeatable file for file on this machine. The
   ungated-tree step of the clock-tree hook destroyed the old nets in an order
   set by their handles, which spell memory addresses, so the new clock nets
   took other ids and the router met the nets in another order. Three release
   builds gave setup +0.077, +0.118 and +0.091 ns. Release 1.2 destroys them in
   name order. Release 1.0's hook is frozen with it, and its GDS and SPEF carry
-  the time at which they were written.
+  the time at which they were written. Two builds of release 1.2's release
+  commit matched in every stage file, but the global-route database of run E
+  (commit 1fe7792, the same flow inputs) numbered the access points of 67
+  antenna cells otherwise, with the same places and layers. The router's pin
+  access makes them with several threads, and this was not fixed; every later
+  stage file of run E matched.
 - The CI runs none of release 1.0's and 1.1's own flow or testbench. Their
   inputs are held to the digests of their release, and release 1.2 runs the
   release 1.1 testbench on the same RTL.
@@ -128,9 +146,15 @@ pin's slew and one's capacitance (1% and 3% over), and its setup slack is
   10% slope from 15 to 1 in 200 on matched grids, but only from 123 to 117 with
   fills of 0.70 and 0.30. The illumination must still be flat to about 5%, and
   the new cases use extreme fills.
-- Most of the idle power (0.37 of 0.47 mW) is the ungated clock trunk, mostly
-  the wires from the root to the SRAM gates in the north band. Half rate has
-  2.3 points of margin.
+- Most of release 1.2's idle power (0.201 of 0.306 mW) is the ungated clock
+  trunk from the pin to the hub, whose 31 cells toggle in every cycle. Half
+  rate has 2.6 points of margin (57.4% against 60%).
+- Release 1.2's hold is +0.042 ns, at the fast corner on the pixel pair's
+  scan input (`fill_black_level[0]` to `pixel_pair[13]`), which the delay
+  cells after the pixel gate bring about 0.02 ns closer. The delay cells are
+  counted from the repair stage's own timing, whose mean clock arrival is
+  0.13 ns later than sign-off's, and sign-off reads the port skew as 0.310 ns
+  against 0.5.
 - Release 1.2's clock-gating patch splits `u_front_end.pair_count` between
   two blocks on different gated clocks (bits 14 to 7 behind the event gate),
   which Verilator's `-Wall` reports as MULTIDRIVEN. Simulation, synthesis and
@@ -179,9 +203,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout's Python module in
 `make test` is the test command that CI runs through `.ci/run`. It covers
 release 1.2 in full up to placement and holds the inputs of releases 1.0 and
 1.1 to the digests of their release (`signoff/releases_1_0_1_1.sha256`).
-A clean clone with an empty HOME ran it in 11 min 11 s on commit d3929b3,
-with no other run on the machine (14 min 16 s on 3eb3d21 beside two flow
-runs). `make signoff` builds release 1.2 from the checkout and signs it off with
+A clean clone with an empty HOME ran it in 9 min 9 s on commit 68f56a2,
+beside the last checks of the release run (11 min 11 s on d3929b3 with no
+other run on the machine). `make signoff` builds release 1.2 from the checkout and signs it off with
 `signoff`, the project checks and the hand-off. `make signoff-1_0-1_1` builds
 and signs off releases 1.0 and 1.1 as their release runs did. The main
 targets are listed below.
@@ -193,6 +217,7 @@ targets are listed below.
 | `v1_2-synth` to `v1_2-finish`, `v1_2-layout` | release 1.2 flow stages and its repair, in `build/flow` |
 | `ci-signoff-1_2`, `ci-flow-1_2` | release 1.2 testbench, coverage and mutants, and its flow through placement with its checks |
 | `final-*-1_2`, `spare-cells-1_2`, `handoff-1_2` | project checks and hand-off of release 1.2 |
+| `compare-builds-1_2`, `layout-image-1_2` | stage-by-stage comparison with another build (`COMPARE_BUILD`), and the layout picture |
 | `release-inputs`, `release-inputs-manifest` | the digests of the release 1.0 and 1.1 inputs, checked or written |
 | `synth` to `finish`, `eco` | release 1.0 flow and ECO stages |
 | `scan-shift`, `tm2-spacing`, `power-routed`, `handoff` | project checks and hand-off of release 1.0 |
@@ -207,6 +232,7 @@ targets are listed below.
 - Interface definition (`doc/interface.rst`)
 - Integration notes (`doc/integration.rst`)
 - Release 1.1 change plan (`doc/eco.rst`)
+- Release 1.2 change plan (`doc/release_1_2.rst`)
 - Design review (`doc/design_review.rst`)
 - Sign-off description (`doc/signoff.rst`)
 - Release notes (`doc/release_notes.rst`)
