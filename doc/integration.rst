@@ -43,6 +43,14 @@ only through the routing of the changed nets, and software written for
 release 1.0 sees one change: address 0x0A answers as a register instead of
 a bad address.
 
+Release 1.2 is a new layout of the release 1.1 function at lower power, in
+the same outline. Its LEF abstract has release 1.1's outline, pins, pin
+shapes and pin order (``make abstract-pins-1_2`` holds it to them), and its
+obstructions differ. Its views are built into ``build/handoff-1_2``
+(``make handoff-1_2``). A chip top that placed release 1.1 takes release 1.2
+without a change of floorplan or pins, but with its own timing models and its
+own clock insertion delay, listed below.
+
 2. Clock, reset and scan
 ========================
 
@@ -61,6 +69,11 @@ slow (1.08 V, 125 C)     2.297 ns             0.342 ns
 typical (1.20 V, 25 C)   1.428 ns             0.205 ns
 fast (1.32 V, -40 C)     0.938 ns             0.144 ns
 =======================  ===================  =========================================
+
+For release 1.2 (release run of commit f4b7708) the mean arrival is 2.849,
+1.725 and 1.087 ns at the slow, typical and fast corners, with the port
+registers at most 0.310, 0.188 and 0.182 ns from it, and the worst clock-pin
+slew is 104 ps at the typical corner.
 
 The SRAM clock pins are clocked early on purpose, 0.59 to 0.79 ns ahead of
 the mean register arrival at the slow corner after the clock-tree stage

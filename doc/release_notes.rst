@@ -190,7 +190,8 @@ rebuild may therefore differ in that one file.
 1.7 Continuous integration
 --------------------------
 
-``.ci/run`` passed on a clean clone of commit 68f56a2 with an empty HOME in
+``.ci/run`` passed on a clean clone of commit 4648893 with an empty HOME in
+10 min 55 s with no other run on the machine, and on commit 68f56a2 in
 9 min 9 s, beside the last checks of the release run. It covers release 1.2
 in full up to placement (bench, coverage, mutants, the flow through global
 placement with its gates, the early sign-off run, the target check, the

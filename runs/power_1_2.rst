@@ -215,8 +215,7 @@ The pixel pair's capture registers sit behind the pixel port gate at the hub,
 whose branch reaches them 0.53 ns ahead of the mean register arrival
 (2.833 ns, against 2.772 ns in run D). One row SRAM address pin and one
 data output are over their limits by 1% and 3%, after the repair that
-follows power recovery. Setup is +0.011 ns. These are open, and release 1.2
-is not yet built for release.
+follows power recovery. Setup is +0.011 ns. Section 7 gives the fixes.
 
 
 The picture ``6_final_1_2.png`` (``make layout-image-1_2``) shows run E's

@@ -203,9 +203,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout's Python module in
 `make test` is the test command that CI runs through `.ci/run`. It covers
 release 1.2 in full up to placement and holds the inputs of releases 1.0 and
 1.1 to the digests of their release (`signoff/releases_1_0_1_1.sha256`).
-A clean clone with an empty HOME ran it in 9 min 9 s on commit 68f56a2,
-beside the last checks of the release run (11 min 11 s on d3929b3 with no
-other run on the machine). `make signoff` builds release 1.2 from the checkout and signs it off with
+A clean clone with an empty HOME ran it in 10 min 55 s on commit 4648893
+with no other run on the machine (9 min 9 s on 68f56a2, beside the last
+checks of the release run). `make signoff` builds release 1.2 from the checkout and signs it off with
 `signoff`, the project checks and the hand-off. `make signoff-1_0-1_1` builds
 and signs off releases 1.0 and 1.1 as their release runs did. The main
 targets are listed below.
