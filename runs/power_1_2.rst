@@ -287,3 +287,28 @@ repair stage were the same as run F2's. It gave
 ``SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt,
 levels``, with every project check passed, in 3 h 13 min 27 s. A second
 clean clone of the same commit gave the same file at every stage.
+
+Its three worst setup paths (func, slow corner) are ``bank_held[1]`` to the
+correlator's ``sample[17]`` at +0.127 ns, ``u_phase.refine_k_x[1]`` to bin
+1's ``u_nco.phase[18]`` at +0.201 ns and ``bank_held[1]`` to ``sample[18]``
+at +0.205 ns. Release 1.1's were ``bank_held[1]`` to ``sample[17]``,
+``sample[18]`` and ``sample[16]``, at +0.068, +0.100 and +0.142 ns.
+
+``make flow-correlation-1_2`` on the release build compares the flow's
+global-route estimate with sign-off's timing of the routed database before
+the repair stage (worst slack by class, setup at the slow corner and hold at
+the fast corner, in ns)::
+
+    class                            setup reference     error        hold reference     error
+    SRAM read data to register       0.683     0.738    -0.055       1.581     1.597    -0.016
+    register to register             0.115     0.429    -0.314       0.078     0.067    +0.011
+    register to SRAM input           0.498     0.979    -0.481       0.100     0.029    +0.071
+    input port to register           1.497     1.655    -0.158       0.099     0.037    +0.062
+    register to output port          2.696     2.778    -0.082       0.104     0.087    +0.017
+    clock-gate enable                0.418     0.720    -0.302       0.119     0.118    +0.001
+
+On this layout the flow reads register-to-register setup 0.314 ns worse
+than sign-off, where on run D it read 0.045 ns better, and on releases 1.0
+and 1.1 about 0.3 ns better. The repair stage then works on sign-off-like
+extracted parasitics, and sign-off's +0.429 ns before it falls to +0.127 ns
+after power recovery.

@@ -116,14 +116,15 @@ Its release 1.0 database is byte for byte the one that the release run of
   word").
 - The floorplan script counts the fill without tap and tie cells, about 0.5
   points below the target check.
-- Release 1.1 has +0.068 ns setup at the slow corner, and the release 1.0
-  flow reads register-to-register setup about 0.3 ns better than sign-off, so
-  every build of releases 1.0 and 1.1 needs the ECO stage (run record "Flow
-  estimates against sign-off timing"). Release 1.2's repair stage reads
-  within 0.045 ns of sign-off (run D), but its power recovery took the worst
-  path from +0.103 to +0.061 ns in its own timing and to -0.039 ns at
-  sign-off (run F1), so recovery is now kept off every path within 0.3 ns of
-  its limit. The worst path of every release is `bank_held[1]` to the
+- Release 1.1 has +0.068 ns setup at the slow corner, and the release 1.0 flow
+  reads register-to-register setup about 0.3 ns better than sign-off, so every
+  build of releases 1.0 and 1.1 needs the ECO stage (run record "Flow
+  estimates against sign-off timing"). Release 1.2's flow read it 0.045 ns
+  better than sign-off on run D and 0.314 ns worse on the release build, and
+  its repair stage works on extracted parasitics, but its power recovery took
+  the worst path from +0.103 to +0.061 ns in its own timing and to -0.039 ns
+  at sign-off (run F1), so recovery is now kept off every path within 0.3 ns
+  of its limit. The worst path of every release is `bank_held[1]` to the
   correlator's `sample[17]`, whose nets cross from the front end to the
   correlator.
 - Release 1.0 layouts are not repeatable file for file on this machine. The
