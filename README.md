@@ -42,7 +42,7 @@ one `make signoff` from a clean clone of commit f4b7708 placed beside the
 locked limits. The last column names the check of that run. Power is at the
 typical corner (1.20 V, 25 C) on gate-level activity of the routed netlist,
 without glitch power. Release 1.1's figures are in the release notes,
-section 2.
+section 2.7.
 
 | Target | Limit | Release 1.2 | Check |
 |---|---|---|---|
