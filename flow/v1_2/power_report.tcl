@@ -30,6 +30,16 @@ switch -- $activity {
     gate    { set dump_type saif; set dump_script scripts/power_gate_activity.sh }
     default { fail "POWER_ACTIVITY is $activity, not rtl or gate" }
 }
+# Limits of standard-cell power at full load and at idle, in mW, from the
+# targets table of the release 1.2 change plan (section 1)
+foreach {variable load} {POWER_FULL_LIMIT_MW "full load" POWER_IDLE_LIMIT_MW idle} {
+    if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)] || $::env($variable) <= 0} {
+        fail "$variable does not give the limit of standard-cell power at $load in mW"
+    }
+}
+set full_limit_mw $::env(POWER_FULL_LIMIT_MW)
+set idle_limit_mw $::env(POWER_IDLE_LIMIT_MW)
+
 foreach file [concat $odb_file $spef_file $root/constraints/nefyn_apd.func.sdc] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
@@ -735,7 +745,16 @@ proc judge {channel name value limit sense} {
         [expr {$sense eq "max" ? "at most" : "at least"}] [expr {$limit * 100}] [expr {$met ? "met" : "MISSED"}]]
 }
 
+proc judge_power {channel name value_mw limit_mw} {
+    upvar failures failures
+    set met [expr {$value_mw <= $limit_mw}]
+    if {!$met} { incr failures }
+    say $channel [format "%-38s %6.3f mW  at most %5.3f mW  %s" $name $value_mw $limit_mw [expr {$met ? "met" : "MISSED"}]]
+}
+
 say $summary ""
+judge_power $summary "Standard-cell power, full load" [expr {$full * 1e3}] $full_limit_mw
+judge_power $summary "Standard-cell power, idle" [expr {[dict get $cells idle] * 1e3}] $idle_limit_mw
 judge $summary "Idle / full load, standard cells"      $idle_ratio  0.15 max
 judge $summary "Half rate / full load, standard cells" $half_ratio  0.60 max
 judge $summary "Flip-flops behind clock gates"         $gated_share 0.85 min

@@ -81,10 +81,39 @@ final-scan-shift-1_2:
 reset-xcheck-1_2: release-source-1_2
 	bash scripts/reset_xcheck.sh build/xcheck-1_2 $(V1_2_SRC)/rtl
 
-# The report of release 1.2 leaves the spare flip-flops out of the gated share.
+# The report of release 1.2 leaves the spare flip-flops out of the gated share,
+# and judges standard-cell power at full load and at idle against the limits
+# of the change plan's targets table (section 1), read from that table. A row
+# that is missing, or there twice, gives no single number, and the report
+# then stops.
+V1_2_PLAN           = $(FLOW_ROOT)/doc/release_1_2.rst
+v1_2_plan_limit     = $(shell sed -n 's/^Standard-cell power, $(1)  .*  at most \([0-9.]*\) mW *$$/\1/p' $(V1_2_PLAN))
+V1_2_POWER_BUILD    = $(FLOW_ROOT)/build/power-1_2
+V1_2_POWER_REPORT   = openroad -no_init -no_splash -threads 4 -exit $(RELEASE_1_2_DIR)/power_report.tcl
+V1_2_POWER_FAULTS   = $(V1_2_POWER_BUILD)/faults-limits
+
+.PHONY: final-power-1_2-fails
+
 final-power-1_2:
-	$(MAKE) power-routed POWER_FINAL=$(V1_2_LAYOUT) POWER_BUILD=$(FLOW_ROOT)/build/power-1_2 \
-	    POWER_REPORT="openroad -no_init -no_splash -threads 4 -exit $(RELEASE_1_2_DIR)/power_report.tcl"
+	POWER_FULL_LIMIT_MW="$(call v1_2_plan_limit,full load)" POWER_IDLE_LIMIT_MW="$(call v1_2_plan_limit,idle)" \
+	    $(MAKE) power-routed POWER_FINAL=$(V1_2_LAYOUT) POWER_BUILD=$(V1_2_POWER_BUILD) POWER_REPORT="$(V1_2_POWER_REPORT)"
+	$(MAKE) final-power-1_2-fails
+
+# With each limit set 0.01 mW below the figure that the report has just
+# measured, both rows must be missed and the report must stop.
+final-power-1_2-fails:
+	rm -rf $(V1_2_POWER_FAULTS) && mkdir -p $(V1_2_POWER_FAULTS)
+	for run in workload idle half_rate; do ln -s $(V1_2_POWER_BUILD)/gate/$$run.saif $(V1_2_POWER_FAULTS)/$$run.saif; done
+	full=$$(awk '/^Standard-cell power, full load / { printf "%.3f", $$5 - 0.01 }' $(V1_2_POWER_BUILD)/routed/power_summary.txt); \
+	idle=$$(awk '/^Standard-cell power, idle / { printf "%.3f", $$4 - 0.01 }' $(V1_2_POWER_BUILD)/routed/power_summary.txt); \
+	echo "limits below the measured figures: full load $$full mW, idle $$idle mW"; \
+	POWER_FULL_LIMIT_MW=$$full POWER_IDLE_LIMIT_MW=$$idle POWER_ACTIVITY=gate POWER_BUILD=$(V1_2_POWER_FAULTS) \
+	    POWER_ODB=$(V1_2_LAYOUT).odb POWER_SPEF=$(V1_2_LAYOUT).spef \
+	    $(V1_2_POWER_REPORT) > $(V1_2_POWER_FAULTS)/power_report.log 2>&1; test $$? -ne 0
+	grep "^Standard-cell power, full load .* MISSED$$" $(V1_2_POWER_FAULTS)/power_report.log
+	grep "^Standard-cell power, idle .* MISSED$$" $(V1_2_POWER_FAULTS)/power_report.log
+	grep "^POWER FAIL: 2 power target(s) missed$$" $(V1_2_POWER_FAULTS)/power_report.log
+	@echo "The release 1.2 power report stopped on both limits set below its figures, as it must"
 
 final-tm2-spacing-1_2:
 	$(MAKE) tm2-spacing TM2_GDS=$(V1_2_LAYOUT).gds TM2_BUILD=$(FLOW_ROOT)/build/tm2-1_2
