@@ -102,12 +102,30 @@ layout-image-1_1:
 release-inputs:
 	python3 scripts/release_inputs.py --check
 
-# A copy of the project with one RTL line added must fail.
+# A copy of the project with one RTL line added must fail, and so must one
+# whose pin order swaps two rows. A copy with a sentence added to the
+# interface definition outside its pin order must pass.
+RELEASE_INPUTS_FAULT = build/release-inputs-fault
+
 release-inputs-fails:
-	rm -rf build/release-inputs-fault && mkdir -p build/release-inputs-fault
-	cp -r design.json rtl model tests tb constraints doc flow eco scripts signoff build/release-inputs-fault/
-	echo "// changed" >> build/release-inputs-fault/rtl/apd_record.sv
-	! python3 scripts/release_inputs.py --check --root build/release-inputs-fault
+	rm -rf $(RELEASE_INPUTS_FAULT) && mkdir -p $(RELEASE_INPUTS_FAULT)/rtl_line $(RELEASE_INPUTS_FAULT)/pin_order \
+	    $(RELEASE_INPUTS_FAULT)/prose
+	for copy in rtl_line pin_order prose; do \
+	    cp -r design.json rtl model tests tb constraints doc flow eco scripts signoff $(RELEASE_INPUTS_FAULT)/$$copy/; \
+	done
+	echo "// changed" >> $(RELEASE_INPUTS_FAULT)/rtl_line/rtl/apd_record.sv
+	! python3 scripts/release_inputs.py --check --root $(RELEASE_INPUTS_FAULT)/rtl_line
+	sed -i -e 's/^0      0      pix_valid       input      Pixels$$/0      0      pix_sof         input      Pixels/' \
+	    -e 's/^1      1      pix_sof         input      Pixels$$/1      1      pix_valid       input      Pixels/' \
+	    $(RELEASE_INPUTS_FAULT)/pin_order/doc/interface.rst
+	! cmp -s doc/interface.rst $(RELEASE_INPUTS_FAULT)/pin_order/doc/interface.rst
+	! python3 scripts/release_inputs.py --check --root $(RELEASE_INPUTS_FAULT)/pin_order \
+	    > $(RELEASE_INPUTS_FAULT)/pin_order.log 2>&1
+	grep "^changed  doc/interface.rst (section Pin order)$$" $(RELEASE_INPUTS_FAULT)/pin_order.log
+	sed -i 's/^\(Every port is synchronous to ``clk`` except ``rst_n``.\)/\1 Added sentence./' \
+	    $(RELEASE_INPUTS_FAULT)/prose/doc/interface.rst
+	! cmp -s doc/interface.rst $(RELEASE_INPUTS_FAULT)/prose/doc/interface.rst
+	python3 scripts/release_inputs.py --check --root $(RELEASE_INPUTS_FAULT)/prose
 
 release-inputs-manifest:
 	python3 scripts/release_inputs.py --write

@@ -204,6 +204,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout's Python module in
 `make test` is the test command that CI runs through `.ci/run`. It covers
 release 1.2 in full up to placement and holds the inputs of releases 1.0 and
 1.1 to the digests of their release (`signoff/releases_1_0_1_1.sha256`).
+Of the interface definition only the pin order section is held, since it
+is the one part that their flow and hand-off read.
 A clean clone with an empty HOME ran it in 10 min 55 s on commit 4648893
 with no other run on the machine (9 min 9 s on 68f56a2, beside the last
 checks of the release run). `make signoff` builds release 1.2 from the checkout and signs it off with
