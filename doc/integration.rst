@@ -85,15 +85,15 @@ typical corner.
 cycles of a running ``clk``, and it can be released at any time, because a
 two-stage synchronizer inside the block times the release (the interface
 definition, section 7). The chip needs no synchronizer of its own for this
-block. A reset clears every control register and opens every clock gate
-but the two port gates while it lasts; those follow ``pix_valid`` and
-``cfg_valid``, so the pixel pair register, which has no reset, may load
-during reset, and is read only behind a valid bit that is reset.
+block. A reset clears every control register and opens every clock gate,
+the two port gates included, while it lasts. The pixel pair register, which
+has no reset, still loads with ``pix_valid`` during reset, and is read only
+behind a valid bit that is reset.
 
-The block has eight scan chains of 354 or 355 flip-flops, from
-``scan_in[i]`` to ``scan_out[i]``, shifted at up to 25 MHz. The tester holds
-``scan_mode`` high for the whole test, and ``scan_en`` high through each load
-and unload. With ``scan_mode`` high the reset synchronizer is bypassed and
+In releases 1.1 and 1.2 the block has eight scan chains of 363 or 364
+flip-flops (354 or 355 in release 1.0), from ``scan_in[i]`` to
+``scan_out[i]``, shifted at up to 25 MHz. The tester holds ``scan_mode`` high
+for the whole test, and ``scan_en`` high through each load and unload. With ``scan_mode`` high the reset synchronizer is bypassed and
 ``rst_n`` drives the internal reset directly, so the test controller must
 hold ``rst_n`` high while it shifts, and every SRAM's memory enables are held
 low. ``scan_in``, ``scan_en`` and ``scan_out`` each have 12 ns of the 40 ns

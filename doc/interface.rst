@@ -58,17 +58,20 @@ full rate the hub sends one pair every cycle.
 
 The pair with ``pix_sof`` high starts a frame. A pair with ``pix_sof`` high
 that arrives before the running frame has received all its pairs abandons that
-frame (a truncated frame) and starts a new one. Pairs that arrive after a
-frame's last pair, or before the first ``pix_sof`` after a reset, are ignored.
-``pix_sof`` is ignored while ``pix_valid`` is low.
+frame (a truncated frame) and starts a new one. A dropped frame is not
+running, so a ``pix_sof`` during its pairs starts a new frame and truncates
+nothing. Pairs that arrive after a frame's last pair, or before the first
+``pix_sof`` after a reset, are ignored. ``pix_sof`` is ignored while
+``pix_valid`` is low.
 
 A frame that starts while no bank is free is dropped (section 3 of the
 specification gives the rule). With the stream's full rate and ``res_ready``
 high, no frame is dropped.
 
 The latency of a frame is counted from the edge at which its last pair is
-sampled to the first edge at which ``res_valid`` is high with its record. It
-is at most 512 x (ceil(16/BINS) + 1) + 640 cycles, which is 3,200 at BINS = 4.
+sampled to the first edge at which ``res_valid`` is high with its record.
+With ``res_ready`` high, it is at most 512 x (ceil(16/BINS) + 1) + 640
+cycles, which is 3,200 at BINS = 4.
 
 3. Configuration packets
 ========================
@@ -109,9 +112,11 @@ exist, or to a read-only register, consumes its ``count`` data words and
 discards them, and its response has status 0x02 or 0x03. A read of an address
 that doesn't exist gets a response header with status 0x02 and no data word.
 
-The block accepts the header of the next packet only once the last word of
-the previous response has moved. Data words can be stalled by ``cfg_ready``
-while the table port is busy (section 6).
+The response of a write follows its last data word. The block accepts the
+header of the next packet only once the last word of the previous response
+has moved. The port takes at most one word every three cycles, and data
+words can be stalled by ``cfg_ready`` while the table port is busy
+(section 6).
 
 4. Registers
 ============
@@ -126,7 +131,7 @@ Address  Name         Access  Reset       Description
 0x01     CONTROL      RW      0x0         [0] table loaded
 0x02     BLACK_LEVEL  RW      0x0         [9:0] black level, subtracted from every pixel
 0x03     THRESHOLD    RW      0x0         [17:0] X slicer threshold, in profile units. A write also sets THRESHOLD_Y
-0x04     STATUS       RO      0x0         [0] table loaded, [1] record waiting, [2] frame in processing
+0x04     STATUS       RO      0x0         [0] table loaded, [1] a record waits in the output register (``res_valid``), [2] a completed frame's record has not yet entered the output register (clears one cycle after it enters)
 0x05     FRAMES       RO      0x0         [15:0] completed frames, wraps
 0x06     DROPPED      RO      0x0         [15:0] dropped frames, wraps
 0x07     TRUNCATED    RO      0x0         [15:0] truncated frames, wraps
@@ -148,7 +153,13 @@ BLACK_LEVEL, THRESHOLD and THRESHOLD_Y are latched when a frame starts. A
 value written by a data word that moves at edge ``t`` applies to every frame
 whose first pair is sampled at edge ``t + 4`` or later, and to no frame whose
 first pair is sampled at edge ``t`` or earlier. For a first pair in between,
-the order is free. CONTROL[0] is read at the frame's table lookup.
+the order is free. A frame that takes a write takes every earlier write to
+these registers. CONTROL[0] is read once for a frame, at its first lookup,
+and serves both axes.
+
+FRAMES steps within 8 cycles of the last pair of a completed frame, and
+DROPPED and TRUNCATED within 8 cycles of the first pair of a dropped frame or
+of a frame that truncates another.
 
 The X pass of a frame slices with the X threshold and the Y pass with the Y
 threshold. A write of THRESHOLD sets both to the value written, and a write
@@ -193,11 +204,17 @@ Bit    Name              Set when
 13:9   sequence          record number modulo 32, 0 for the first after a reset
 =====  ================  ===========================================================
 
+A clean status does not prove the position: a misread line whose windows
+form another run of the sequence passes both checks.
+
 Records leave in the order of their frames. One record waits in the output
 register until ``res_ready`` takes it. A later record that is ready before the
 waiting one has left is held in the decoder, which keeps its bank meanwhile.
 No record is lost or overwritten, and a frame that then finds no free bank is
-dropped and reported in the next record.
+dropped and reported in the next record. A bank is freed as its record enters
+the output register. A frame whose first pair is sampled at the first edge at
+which ``res_valid`` is high with that record, or later, can take the bank,
+and one whose first pair is sampled an edge earlier is dropped.
 
 6. Shared resources
 ===================
@@ -210,11 +227,13 @@ frame's last lookup, host accesses wait: a TABLE_DATA write holds
 ``cfg_ready`` low, and a TABLE_DATA read holds back its response word. Every
 host access is carried out once the lookups have ended, so no host word is
 lost and no lookup is disturbed. A host write that moves before the request
-is seen by the frame's lookups. One that waits is seen by the next frame.
+is seen by the frame's lookups. One that waits is seen by the next frame. The
+port is requested for every frame, also while CONTROL[0] is clear.
 
 The profile SRAMs of a bank are written only by the front end while the bank
 fills, and read only by the correlator while the bank is held, so no request
-meets another on them.
+meets another on them. The column SRAMs are also read by the front end's
+read-modify-write while the bank fills.
 
 7. Reset
 ========
@@ -223,9 +242,12 @@ meets another on them.
 synchronizer. It must stay low for at least 4 cycles of a running ``clk``. In
 reset, ``cfg_ready``, ``rsp_valid`` and ``res_valid`` are low, the pixel
 stream is ignored, and every register and counter of section 4 returns to
-its reset value. A record, response or packet in flight is lost. After
-release, ``cfg_ready`` rises within 4 cycles, and the front end waits for the
-next ``pix_sof``.
+its reset value. A reset also clears the dropped and truncated flags that
+wait for the next record. A record, response or packet in flight is lost.
+After release, ``cfg_ready`` rises within 4 cycles, and the front end waits
+for the next ``pix_sof``. Pairs sampled in the first 4 cycles after release
+may be ignored, so the first frame must start at the fifth rising edge of
+``clk`` or later.
 
 With ``scan_mode`` high the synchronizer is bypassed, so that ``rst_n``
 drives the reset directly, and ``cfg_ready`` rises at the first rising edge
