@@ -22,9 +22,10 @@ locked limits.
 1.1 Change
 ----------
 
-Release 1.2 is commit f4b7708. It is a new layout of exactly the release 1.1
-function, in the frozen outline and pin for pin as release 1.1, at lower
-standard-cell power (release 1.2 change plan). Its RTL is release 1.1's with
+Release 1.2 is signed off on commit 0e0dcc9, whose layout is that of the
+release commit f4b7708 (section 1.2). It is a new layout of exactly the
+release 1.1 function, in the frozen outline and pin for pin as release 1.1,
+at lower standard-cell power (release 1.2 change plan). Its RTL is release 1.1's with
 the clock-gating patch ``flow/v1_2/power_gating.patch`` applied after the
 release 1.1 patch. The flow, its hooks, the repair stage and the project
 checks of release 1.2 sit in ``flow/v1_2``, beside those of release 1.0, and
@@ -52,41 +53,45 @@ The layout also carries 300 spare cells (specification, section 10.5).
 ---------------
 
 The release run was one ``make signoff`` from a clean clone of commit
-f4b7708 placed beside the locked limits, with 8 threads and other runs on
-the machine: a second build of the same commit (section 1.6), sign-off's
-DRC and LVS on run F2 and a CI run. It ran 3 h 13 min 27 s (11:54:52 to
-15:08:19), make exited 0, and it gave the verdict line below.
+0e0dcc9 placed beside the locked limits, with 8 threads, beside a build of
+the same layout with 6 threads (section 1.6) and a CI run. It ran
+2 h 18 min 46 s (22:08:03 to 00:26:49), make exited 0, and it gave the
+verdict line below.
 
 ::
 
     SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt, levels
 
+Commit 0e0dcc9 differs from f4b7708 only in documents, the build comparison
+and the power check, which also judges standard-cell power at full load and
+at idle against the limits of the release 1.2 change plan, section 1. The
+judged database is byte for byte that of the release run of f4b7708,
+SHA-256 ``4874a1519773e848…``.
+
 The lock was judged, and every project check passed on the layout: the scan
 shift through all eight chains (363 or 364 flip-flops each, on the netlist
-less its spares), the four-state reset run, the power targets, the TopMetal2
-spacing, the target check (fill 53.01% at the floorplan, reported), the
-spare cells and the patch proof. The hand-off manifest heads the views
-"SIGNED OFF". Every hand-off check passed, the abstract's outline, pins and
-pin order equal release 1.1's, every damaged copy failed, and the probe
-bench passed on the patched RTL and failed on both of its damaged copies.
-Nothing stood in ``signoff/pending`` or ``tb/pending``.
+less its spares), the four-state reset run, the power targets and limits,
+the TopMetal2 spacing, the target check (fill 53.01% at the floorplan,
+reported), the spare cells and the patch proof. The power check stopped, as
+it must, with both limits set 0.01 mW below its figures (4.313 and
+0.296 mW). The hand-off manifest heads the views "SIGNED OFF". Every
+hand-off check passed, the abstract's outline, pins and pin order equal
+release 1.1's, every damaged copy failed, and the probe bench passed on the
+patched RTL and failed on both of its damaged copies. Nothing stood in
+``signoff/pending`` or ``tb/pending``.
 
-The stages took the times below.
+The stages took the times below, from the time of each stage's last file.
 
 =================================================  ====================
 Stage                                              Time
 =================================================  ====================
-synthesis and floorplan                            1 min 37 s
-placement                                          4 min 28 s
-clock tree                                         4 min 4 s
-global route                                       5 min 48 s
-detailed route and finish                          26 min 29 s
-repair stage, with its extraction, route and GDS   24 min 19 s
-sign-off command                                   1 h 42 min 22 s
-project checks                                     8 min 24 s
-hand-off and its checks                            4 min 19 s
-probe bench and its damaged copies                 11 min 37 s
-total                                              3 h 13 min 27 s
+flow, synthesis to the routed database             24 min 20 s
+repair stage, with its extraction, route and GDS   14 min 17 s
+sign-off command                                   1 h 19 min 9 s
+project checks                                     8 min 16 s
+hand-off and its checks                            3 min 42 s
+probe bench and its damaged copies                 9 min 2 s
+total                                              2 h 18 min 46 s
 =================================================  ====================
 
 The repair stage put seven delay cells after three port gates (port skew
@@ -156,12 +161,14 @@ traced.
 The release 1.2 manifest (``build/handoff-1_2``) names the judged database,
 SHA-256 ``4874a1519773e848…``, and the views listed below. The pin order
 equals release 1.1's, and the LEF abstract has release 1.1's outline, pins
-and pin shapes, with other obstructions.
+and pin shapes, with other obstructions. Every view listed but the GDS has
+the digest that the release run of f4b7708 gave. The GDS carries its write
+date, and it was not compared with that run's.
 
 =========================  ==========================
 View                       SHA-256 (first 16 digits)
 =========================  ==========================
-nefyn_apd.gds              544417e752828497
+nefyn_apd.gds              4ac28816f7b2f938
 nefyn_apd.lef              47b9f0f98af1f513
 nefyn_apd.pin_order        49ed60279200a974
 nefyn_apd.v                234d4a7349049458
@@ -172,13 +179,16 @@ nefyn_apd_fast.func.lib    352417773f50788e
 1.6 Repeatability
 -----------------
 
-A second clean clone of the release commit built the layout with
-``make v1_2-layout NUM_CORES=8`` beside the release run (12:24:15 to
-13:34:52). ``scripts/compare_builds.py`` found every stage file of the two
-builds the same: the 36 files of the flow and the 13 of the repair stage,
-with the GDS write dates, the SPEF ``*DATE`` lines and the synthesized
-netlist's source paths, which name the build folder, left out. The judged
-database of both is ``4874a1519773e848…``.
+The layout was built four times, and each build gave the judged database
+``4874a1519773e848…``: the release runs of f4b7708 and 0e0dcc9, a second
+clean clone of f4b7708 beside its release run, and a build of 0e0dcc9's
+flow inputs in a development checkout with ``make v1_2-layout
+NUM_CORES=6`` beside the release run of 0e0dcc9. ``scripts/compare_builds.py``
+found every stage file of each pair the same (the two builds of f4b7708, and
+the 8- and 6-thread builds of 0e0dcc9): the 36 files of the flow and the 13
+of the repair stage, with the GDS write dates, the SPEF ``*DATE`` lines and
+the synthesized netlist's source paths, which name the build folder, left
+out.
 
 Against the build of run E (commit 1fe7792, whose flow inputs are the same),
 only the global-route database differed: 67 access points of antenna cells,
@@ -191,12 +201,13 @@ rebuild may therefore differ in that one file.
 --------------------------
 
 ``.ci/run`` passed on a clean clone of commit 4648893 with an empty HOME in
-10 min 55 s with no other run on the machine, and on commit 68f56a2 in
-9 min 9 s, beside the last checks of the release run. It covers release 1.2
+10 min 55 s with no other run on the machine, and on commit ce74574 in
+10 min 28 s, beside the sign-off command of the release run. It covers release 1.2
 in full up to placement (bench, coverage, mutants, the flow through global
 placement with its gates, the early sign-off run, the target check, the
 patch proof and the probe bench) and holds the inputs of releases 1.0 and
-1.1 to their digests.
+1.1 to their digests, the interface definition by its pin order section
+alone.
 
 1.8 Open items
 --------------

@@ -48,6 +48,8 @@ release run, 1.0 and 1.1   aef2253  1.1 ECO, GDS    +0.068     0        +0.052  
 1.2 repair F2, recorded    bd4890a  1.2 ECO, GDS    +0.127     0        +0.042      0         0          531,064 cells, 1,989,517 die
 release run, 1.2           f4b7708  1.2 ECO, GDS    +0.127     0        +0.042      0         0          531,064 cells, 1,989,517 die
 second build, 1.2          f4b7708  1.2 ECO, GDS    +0.127     0        +0.042      --        --         same files as the release run
+release run, 1.2, limits   0e0dcc9  1.2 ECO, GDS    +0.127     0        +0.042      0         0          531,064 cells, 1,989,517 die
+6-thread build, 1.2        0e0dcc9  1.2 ECO, GDS    +0.127     0        +0.042      --        --         same files as the release run
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
 The first release run with the port gates (d7de2e4) failed only sign-off's
@@ -71,4 +73,7 @@ without DRC, LVS and the testbench checks (``power_1_2.rst``), except run F2,
 whose sign-off runs also took DRC, LVS and the testbench, and the release
 run of f4b7708, which took every check. Runs F1 and F2 repeat only the
 repair stage on the routed database of run E (1fe7792); F1's stage was a
-working copy that was never committed, and F2's is that of bd4890a.
+working copy that was never committed, and F2's is that of bd4890a. The
+release run of 0e0dcc9 took every check too, and its 6-thread build in a
+development checkout was compared with it stage by stage, with no sign-off
+run of its own.

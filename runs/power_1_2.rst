@@ -312,3 +312,35 @@ than sign-off, where on run D it read 0.045 ns better, and on releases 1.0
 and 1.1 about 0.3 ns better. The repair stage then works on sign-off-like
 extracted parasitics, and sign-off's +0.429 ns before it falls to +0.127 ns
 after power recovery.
+
+9. Power limits in the power check
+==================================
+
+The power check of release 1.2 judged only the three ratios and the gated
+share, so a layout over 4.70 mW at full load or 0.35 mW at idle in standard
+cells would have passed it, as run D would have (4.718 mW, with its ratios
+within their limits). Commit 0e0dcc9 has
+the report judge both figures against the change plan's limits, which
+``make final-power-1_2`` reads from the plan's targets table, and then runs
+the report once more with both limits 0.01 mW below the figures just
+measured, which must miss both rows.
+
+The release run of 0e0dcc9 (release notes, section 1.2) gave the judged
+lines below, on the database of the release run of f4b7708::
+
+    Standard-cell power, full load          4.323 mW  at most 4.700 mW  met
+    Standard-cell power, idle               0.306 mW  at most 0.350 mW  met
+    Idle / full load, standard cells          7.1%   at most   15%   met
+    Half rate / full load, standard cells    57.4%   at most   60%   met
+    Flip-flops behind clock gates            99.6%   at least  85%   met
+
+With the limits set below the figures, the report stopped as it must::
+
+    limits below the measured figures: full load 4.313 mW, idle 0.296 mW
+    Standard-cell power, full load          4.323 mW  at most 4.313 mW  MISSED
+    Standard-cell power, idle               0.306 mW  at most 0.296 mW  MISSED
+    POWER FAIL: 2 power target(s) missed
+
+The same two results came first from a 6-thread build of the same flow
+inputs in a development checkout, before the release run reached its
+checks. Its 49 stage files equal the release run's.

@@ -38,7 +38,7 @@ orange.
 
 The targets of the specification, the release 1.2 targets and the locked
 limits are listed below with the figures of the release run of release 1.2,
-one `make signoff` from a clean clone of commit f4b7708 placed beside the
+one `make signoff` from a clean clone of commit 0e0dcc9 placed beside the
 locked limits. The last column names the check of that run. Power is at the
 typical corner (1.20 V, 25 C) on gate-level activity of the routed netlist,
 without glitch power. Release 1.1's figures are in the release notes,
@@ -73,14 +73,17 @@ section 2.7.
 
 ## Status
 
-Release 1.2 (commit f4b7708) is signed off by its release run, one
-`make signoff` from a clean clone of that commit placed beside the locked
-limits (3 h 13 min 27 s, release notes, section 1.2), which gave
+Release 1.2 is signed off by its release run, one `make signoff` from a
+clean clone of commit 0e0dcc9 placed beside the locked limits
+(2 h 18 min 46 s, release notes, section 1.2), which gave
 
     SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt, levels
 
 with every project check passed, the hand-off manifest headed
-"SIGNED OFF" and nothing in `signoff/pending` or `tb/pending`. Frozen does
+"SIGNED OFF" and nothing in `signoff/pending` or `tb/pending`. Its layout is
+that of the release commit f4b7708, byte for byte, since 0e0dcc9 changes
+only documents and checks, among them the power check's two absolute
+limits. Frozen does
 not apply, since release 1.2 is a new layout rather than an ECO; rebuilt
 does not, since no built view is committed; and levels does not, since the
 block is flat. The configuration waives the constant bits 26 to 29 and 31 of
@@ -89,13 +92,15 @@ block is flat. The configuration waives the constant bits 26 to 29 and 31 of
 Against release 1.1, standard-cell power falls from 5.231 to 4.323 mW at full
 load and from 0.470 to 0.306 mW at idle, and sign-off power from 10.699 to
 9.791 mW. Setup rises from +0.068 to +0.127 ns and hold falls from +0.052 to
-+0.042 ns. The layout was built twice from the release commit with 8 threads
-on this machine: the two gave the same file at every stage (36 flow and 13
-repair files, GDS dates, SPEF dates and the netlist's source paths left out),
-judged database SHA-256 4874a1519773e848.... Its flow files also matched those
-of run E (commit 1fe7792, the same flow inputs) except the global-route
-database (known weaknesses), and its repair files matched those of run F2,
-which the repair stage made on run E's routed database.
++0.042 ns. The layout was built four times on this machine, twice from each
+of f4b7708 and 0e0dcc9 (with 8 threads, and the second build of 0e0dcc9 with
+6), and every build gave the judged database SHA-256 4874a1519773e848....
+Each pair gave the same file at every stage (36 flow and 13 repair files,
+GDS dates, SPEF dates and the netlist's source paths left out). Its flow
+files also matched those of run E (commit 1fe7792, the same flow inputs)
+except the global-route database (known weaknesses), and its repair files
+matched those of run F2, which the repair stage made on run E's routed
+database.
 
 Releases 1.0 (commit 423f1b4) and 1.1 (commit aef2253) are signed off by
 their own release runs, and were signed off again by `make signoff-1_0-1_1`
@@ -205,10 +210,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog 13, KLayout's Python module in
 release 1.2 in full up to placement and holds the inputs of releases 1.0 and
 1.1 to the digests of their release (`signoff/releases_1_0_1_1.sha256`).
 Of the interface definition only the pin order section is held, since it
-is the one part that their flow and hand-off read.
-A clean clone with an empty HOME ran it in 10 min 55 s on commit 4648893
-with no other run on the machine (9 min 9 s on 68f56a2, beside the last
-checks of the release run). `make signoff` builds release 1.2 from the checkout and signs it off with
+is the one part that their flow and hand-off read. A clean clone with an
+empty HOME ran it in 10 min 55 s on commit 4648893 with no other run on the
+machine (10 min 28 s on ce74574, beside the sign-off command of the release
+run). `make signoff` builds release 1.2 from the checkout and signs it off with
 `signoff`, the project checks and the hand-off. `make signoff-1_0-1_1` builds
 and signs off releases 1.0 and 1.1 as their release runs did. The main
 targets are listed below.
