@@ -200,8 +200,8 @@ rebuild may therefore differ in that one file.
 1.7 Continuous integration
 --------------------------
 
-``.ci/run`` passed on a clean clone of commit 4648893 with an empty HOME in
-10 min 55 s with no other run on the machine, and on commit ce74574 in
+``.ci/run`` passed on a clean clone of commit 14d99bf with an empty HOME in
+7 min 43 s with no other run on the machine, and on commit ce74574 in
 10 min 28 s, beside the sign-off command of the release run. It covers release 1.2
 in full up to placement (bench, coverage, mutants, the flow through global
 placement with its gates, the early sign-off run, the target check, the

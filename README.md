@@ -211,7 +211,7 @@ release 1.2 in full up to placement and holds the inputs of releases 1.0 and
 1.1 to the digests of their release (`signoff/releases_1_0_1_1.sha256`).
 Of the interface definition only the pin order section is held, since it
 is the one part that their flow and hand-off read. A clean clone with an
-empty HOME ran it in 10 min 55 s on commit 4648893 with no other run on the
+empty HOME ran it in 7 min 43 s on commit 14d99bf with no other run on the
 machine (10 min 28 s on ce74574, beside the sign-off command of the release
 run). `make signoff` builds release 1.2 from the checkout and signs it off with
 `signoff`, the project checks and the hand-off. `make signoff-1_0-1_1` builds
