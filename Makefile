@@ -11,6 +11,7 @@ include flow/handoff.mk
 include scripts/power.mk
 include scripts/scan.mk
 include scripts/tm2.mk
+include scripts/antenna.mk
 include tb/probes.mk
 include eco/eco.mk
 include flow/releases.mk
@@ -63,7 +64,7 @@ power-estimate-check:
 # sign-off's early run, the two long parts side by side. Releases 1.0 and 1.1
 # are frozen, and their inputs are held to the digests of their release.
 test: release-inputs release-inputs-fails model-test eco-model-test power-estimate-check tm2-spacing-fails \
-      reset-xcheck-1_2 power-patch-equiv
+      antenna-strict-fails reset-xcheck-1_2 power-patch-equiv
 	status=0; \
 	$(MAKE) ci-flow-1_2 > build/ci-flow-1_2.log 2>&1 & flow=$$!; \
 	$(MAKE) ci-signoff-1_2 bench-probes-1_2 || status=1; \

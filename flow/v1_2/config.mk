@@ -41,3 +41,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 150 -dont_use_dummy_load \
                   -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4 \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# After the route repair of release 1.0, every SRAM input and every gate that
+# an SRAM output drives gets an antenna diode.
+export POST_GLOBAL_ROUTE_TCL = $(RELEASE_DIR)/hooks/route_repair.tcl

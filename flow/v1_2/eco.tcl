@@ -351,6 +351,11 @@ utl::info FLW 810 "ECO: $sram_fixes SRAM pin fixes."
 ::repair_setup_by_sizing
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -verbose
 
+# SRAM diodes
+# A buffer put on an SRAM net above leaves the pin's diode on the old net.
+source [file join [file dirname [info script]] hooks sram_diodes.tcl]
+::sram_diodes
+
 # Legalization
 # Only the new and resized cells may move, so every other cell is locked.
 set locked {}

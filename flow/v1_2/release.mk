@@ -6,8 +6,8 @@
 SIGNOFF_1_2         = signoff run signoff/nefyn_apd_1_2.toml
 V1_2_ECO_RESULTS    = $(FLOW_BUILD)/results/ihp-sg13g2/nefyn_apd/v1_2_eco
 V1_2_LAYOUT         = $(V1_2_ECO_RESULTS)/6_final
-V1_2_OWN_CHECKS     = final-scan-shift-1_2 reset-xcheck-1_2 final-power-1_2 final-tm2-spacing-1_2 final-targets-1_2 \
-                      spare-cells-1_2 power-patch-equiv
+V1_2_OWN_CHECKS     = final-scan-shift-1_2 reset-xcheck-1_2 final-power-1_2 final-tm2-spacing-1_2 final-antenna-1_2 \
+                      final-targets-1_2 spare-cells-1_2 power-patch-equiv
 V1_2_STATUS         = $(FLOW_ROOT)/build/own-checks-1_2.status
 V1_2_FAULTS         = $(FLOW_BUILD)/faults-1_2
 V1_2_CHECK_TARGETS  = openroad -python -no_splash -exit $(RELEASE_1_2_DIR)/check_targets.py \
@@ -117,6 +117,12 @@ final-power-1_2-fails:
 
 final-tm2-spacing-1_2:
 	$(MAKE) tm2-spacing TM2_GDS=$(V1_2_LAYOUT).gds TM2_BUILD=$(FLOW_ROOT)/build/tm2-1_2
+
+# The strict antenna deck reads the metal and gates inside the SRAMs, which
+# sign-off's antenna check does not see.
+final-antenna-1_2:
+	$(MAKE) antenna-strict antenna-strict-fails ANTENNA_GDS=$(V1_2_LAYOUT).gds \
+	    ANTENNA_BUILD=$(FLOW_ROOT)/build/antenna-1_2 ANTENNA_THREADS=$(NUM_CORES)
 
 final-targets-1_2:
 	$(V1_2_CHECK_TARGETS) --placed $(V1_2_LAYOUT).odb
