@@ -40,16 +40,16 @@ nefyn_apd_1_2,bench_frame_cycles,32768
 nefyn_apd_1_2,bench_latency_cycles,2635
 nefyn_apd_1_2,bench_power_from_ns,286440
 nefyn_apd_1_2,bench_power_to_ns,1.10571e+06
-nefyn_apd_1_2,cell_area_um2,531064
+nefyn_apd_1_2,cell_area_um2,540617
 nefyn_apd_1_2,core_area_um2,1.9092e+06
 nefyn_apd_1_2,die_area_um2,1.98952e+06
-nefyn_apd_1_2,excepted_endpoints,5960
+nefyn_apd_1_2,excepted_endpoints,5968
 nefyn_apd_1_2,exceptions,7
-nefyn_apd_1_2,hold_slack_ns,0.041838
+nefyn_apd_1_2,hold_slack_ns,0.041607
 nefyn_apd_1_2,max_delays_ns,5
 nefyn_apd_1_2,period_ns,8.333
-nefyn_apd_1_2,power_mw,9.79135
-nefyn_apd_1_2,setup_slack_ns,0.127352
+nefyn_apd_1_2,power_mw,9.80323
+nefyn_apd_1_2,setup_slack_ns,0.204792
 nefyn_apd_1_2,synth_cells,43490
-nefyn_apd_1_2,timed_endpoints,21144
-nefyn_apd_1_2,wire_length_um,1.63211e+06
+nefyn_apd_1_2,timed_endpoints,21148
+nefyn_apd_1_2,wire_length_um,1.63853e+06
