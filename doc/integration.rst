@@ -233,7 +233,8 @@ nefyn_apd.manifest                       the commit, the sign-off verdict, the p
 The manifest states whether the views are signed off: only when the
 command's verdict is ``SIGNOFF PASS``, every project check of the same run
 passed (scan shift, four-state reset, power, TopMetal2 spacing, floorplan and
-scan targets, listed in the manifest), and the judged database and the
+scan targets, and for release 1.2 also the strict antenna check, the spare
+cells and the patch proof, listed in the manifest), and the judged database and the
 constraints are the files that the views were built from. Otherwise it says
 plainly that they are not signed off, and why.
 

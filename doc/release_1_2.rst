@@ -232,6 +232,6 @@ checks of ``make signoff``). The sign-off run checks equivalence of the final
 netlist with the synthesized one and with the patched RTL, and the project's
 checks (scan shift through every chain, the four-state reset simulation,
 standard-cell power at full load and at idle against the limits of section 1,
-the power ratios and gated share, TopMetal2 spacing, the target check, the
-spare cells) run on the release 1.2 layout. The abstract's pins are compared with
+the power ratios and gated share, TopMetal2 spacing, the strict antenna
+check, the target check, the spare cells) run on the release 1.2 layout. The abstract's pins are compared with
 release 1.1's.

@@ -121,6 +121,10 @@ power ratios                ``power-routed``         ``power-routed-fails``: a m
                                                      another netlist, too few annotated pins
 TopMetal2 spacing           ``tm2-spacing``          ``tm2-spacing-fails``: three TM2.bR gaps, a
                                                      missing or truncated GDS
+strict antennas             ``antenna-strict``       ``antenna-strict-fails``: a gate under a Metal3
+                                                     plate with no diode, and with a diode joined
+                                                     only through Metal4, a missing or truncated
+                                                     GDS, a missing top cell
 floorplan and scan targets  ``check-targets``        ``check-targets-fails``: a rotated SRAM, a pin
                                                      on the wrong edge, a grown die, a netlist that
                                                      no longer fits the frozen core
@@ -183,6 +187,24 @@ separately if the block holds any TopMetal2 shape. The kit's deck runs this
 rule with shielding on, so it never flags two wide lines closer than 5 um
 (``make tm2-kit-deck`` shows it on the test layout). The project's check
 turns shielding off.
+
+3.4 Strict antennas
+-------------------
+
+Sign-off's antenna check reads the router's view, which holds neither the
+metal nor the gates inside the SRAMs. ``scripts/antenna_strict.py`` runs the
+kit's KLayout antenna deck on the final GDS, flattened through every cell
+and SRAM, with two changes that it writes into a copy in the build folder at
+run time. The cumulative limit without a diode (Ant.b, 200) applies to every
+gate, and on each layer a net's metal is left out of the ratio only where a
+diode or a driver's diffusion is joined to the gate by the layers up to that
+one. A driver that only a higher metal joins is not yet joined while the
+lower layers are etched. The check fails on any item of the report, and also
+if the kit's deck no longer takes the changes, a rule is missing from the
+report, the report cannot be read or the deck did not run to its end. Each
+item is printed with its rule, place, ratio and the instance that holds it.
+It runs on release 1.2 only (``final-antenna-1_2``), and took 15 min with 8
+threads on the development build of commit 3f2f480.
 
 4. Results
 ==========

@@ -1133,6 +1133,37 @@ sg13g2_buf_2         38     low
 total                300
 ===================  =====  ===============================
 
+10.6 Antenna diodes
+-------------------
+
+The router's antenna check does not see the metal and the gates inside an
+SRAM, whose own wire counts toward the kit's cumulative ratio at each input
+pin. Release 1.2 therefore gives every SRAM input an
+sg13g2_antennanp diode just outside the macro edge that holds the pin, and
+every gate that an SRAM output drives a diode beside it, since the output's
+driver joins the net only through the SRAM's own metal. The diodes are added
+after the route repair (``flow/v1_2/hooks/sram_diodes.tcl``) and named after
+their pins (``sram_diode_*`` and ``sram_load_diode_*``). The repair stage
+runs the same step again after its own netlist changes, so that a diode that
+a new buffer left on another net returns to its pin's net, and a new load
+gets a diode of its own. The counts of the release 1.2 layout are listed
+below.
+
+===========================================  =====  ==========================
+Diodes                                       Count  Place
+===========================================  =====  ==========================
+at SRAM inputs, data, address, control,      1,632  20 to 38 um from the pin,
+BIST and clock pins                                 the first row outside the
+                                                    halo
+at gates that an SRAM output drives          126    within 20 um of the gate
+added by the router's antenna repair         102    on the nets it found
+===========================================  =====  ==========================
+
+The layout is judged by the project check ``final-antenna-1_2``, which runs
+the kit's antenna deck on the final GDS, SRAM layouts included, with a
+diode or driver counted on each layer only where the layers up to that one
+join it to the gate (sign-off description, section 3.4).
+
 11. Scan
 ========
 

@@ -195,6 +195,11 @@ Its release 1.0 database is byte for byte the one that the release run of
   chip's TopMetal2 over the block must be checked with the project's script.
 - The sign-off DRC does not check density and treats the SRAMs as black boxes.
   Metal fill and density are left to the chip.
+- Sign-off's antenna check does not see inside the SRAMs. Release 1.2 is held
+  to the kit's antenna deck on its GDS, SRAMs included, by the project's
+  strict check, which takes about 15 minutes and so runs in `make signoff`
+  only; CI runs its test layout. Releases 1.0 and 1.1 are frozen without the
+  SRAM diodes, and the check was not run on their layouts.
 
 ## Tools
 
@@ -228,6 +233,7 @@ targets are listed below.
 | `compare-builds-1_2`, `layout-image-1_2` | stage-by-stage comparison with another build (`COMPARE_BUILD`), and the layout picture |
 | `release-inputs`, `release-inputs-manifest` | the digests of the release 1.0 and 1.1 inputs, checked or written |
 | `synth` to `finish`, `eco` | release 1.0 flow and ECO stages |
+| `antenna-strict`, `antenna-strict-fails` | strict antenna check of a GDS (`ANTENNA_GDS`), and its test layout |
 | `scan-shift`, `tm2-spacing`, `power-routed`, `handoff` | project checks and hand-off of release 1.0 |
 | `eco-source`, `eco-synth`, `eco-layout` | patched copy, its synthesis and the release 1.1 ECO |
 | `eco-bench`, `eco-mutants`, `eco-bench-probes` | release 1.1 bench, mutants and probe bench |
