@@ -70,9 +70,9 @@ typical (1.20 V, 25 C)   1.428 ns             0.205 ns
 fast (1.32 V, -40 C)     0.938 ns             0.144 ns
 =======================  ===================  =========================================
 
-For release 1.2 (release run of commit f4b7708) the mean arrival is 2.849,
-1.725 and 1.087 ns at the slow, typical and fast corners, with the port
-registers at most 0.310, 0.188 and 0.182 ns from it, and the worst clock-pin
+For release 1.2 (release run of commit 5b8b6e8) the mean arrival is 2.846,
+1.723 and 1.086 ns at the slow, typical and fast corners, with the port
+registers at most 0.340, 0.187 and 0.182 ns from it, and the worst clock-pin
 slew is 104 ps at the typical corner.
 
 The SRAM clock pins are clocked early on purpose, 0.59 to 0.79 ns ahead of

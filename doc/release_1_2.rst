@@ -20,6 +20,10 @@ and the pins of release 1.1, so that the chip takes it as a drop-in. Its LEF
 abstract has release 1.1's outline, pin shapes and pin order. Obstructions
 may differ.
 
+Every SRAM input and every gate that an SRAM output drives carries an
+antenna diode (specification, section 10.6), so that the layout meets the
+kit's antenna rule with the SRAMs' own metal counted.
+
 Release 1.2 is built by the flow from synthesis onwards with settings and
 hooks of its own (``flow/v1_2``), beside those of release 1.0, which still
 build and sign off releases 1.0 and 1.1. Its sign-off configuration is

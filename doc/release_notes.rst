@@ -22,10 +22,10 @@ locked limits.
 1.1 Change
 ----------
 
-Release 1.2 is signed off on commit 0e0dcc9, whose layout is that of the
-release commit f4b7708 (section 1.2). It is a new layout of exactly the
-release 1.1 function, in the frozen outline and pin for pin as release 1.1,
-at lower standard-cell power (release 1.2 change plan). Its RTL is release 1.1's with
+Release 1.2 is signed off on commit 5b8b6e8 (section 1.2). It is a new
+layout of exactly the release 1.1 function, in the frozen outline and pin
+for pin as release 1.1, at lower standard-cell power (release 1.2 change
+plan). Its RTL is release 1.1's with
 the clock-gating patch ``flow/v1_2/power_gating.patch`` applied after the
 release 1.1 patch. The flow, its hooks, the repair stage and the project
 checks of release 1.2 sit in ``flow/v1_2``, beside those of release 1.0, and
@@ -34,7 +34,7 @@ reviewed before the layout changed, and its RTL patch after it was written
 (design review, section 6, findings F1 to F6 and G1).
 
 The levers, from the breakdown of release 1.1's power (section 1.4), and
-the fix that the hub needed:
+the fixes that the hub and the SRAMs' antennas needed:
 
 - the fifteen root gates at a clock hub by the root, so that the ungated trunk
   is short (specification, section 8.5);
@@ -45,60 +45,74 @@ the fix that the hub needed:
 - sizing down on the routed database in the repair stage, kept off every
   path within 0.3 ns of its limit;
 - delay cells after the port gates at the hub, so that the port registers
-  stay within the port-skew limit (specification, section 8.5).
+  stay within the port-skew limit (specification, section 8.5);
+- an antenna diode at every SRAM input and at every gate that an SRAM output
+  drives (specification, section 10.6), held by the strict antenna check of
+  the project (sign-off description, section 3.4).
 
 The layout also carries 300 spare cells (specification, section 10.5).
+
+The layouts of the earlier release runs of release 1.2, on commits f4b7708
+and 0e0dcc9 (judged database ``4874a1519773e848…``), have no SRAM diodes and
+break the kit's cumulative antenna ratio at ``A_ADDR[7]`` of both row SRAMs
+(226.8 and 201.6 against 200, run record "Release 1.2: antenna diodes at
+the SRAMs"). Their views are replaced by those of section 1.5.
 
 1.2 Release run
 ---------------
 
 The release run was one ``make signoff`` from a clean clone of commit
-0e0dcc9 placed beside the locked limits, with 8 threads, beside a build of
-the same layout with 6 threads (section 1.6) and a CI run. It ran
-2 h 18 min 46 s (22:08:03 to 00:26:49), make exited 0, and it gave the
-verdict line below.
+5b8b6e8 placed beside the locked limits, with 8 threads, beside a CI run,
+the power breakdown and the kit's antenna deck on the development build. It
+ran 4 h 30 min 42 s (14:52:22 to 19:23:04), make exited 0, and it gave the verdict line
+below.
 
 ::
 
     SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt, levels
 
-Commit 0e0dcc9 differs from f4b7708 only in documents, the build comparison
-and the power check, which also judges standard-cell power at full load and
-at idle against the limits of the release 1.2 change plan, section 1. The
-judged database is byte for byte that of the release run of f4b7708,
-SHA-256 ``4874a1519773e848…``.
+Commit 5b8b6e8 differs from commit 3f2f480, which added the SRAM diodes and
+the strict antenna check, only in documents and in the sign-off record
+(``runs/signoff.csv``), which holds the figures of a development build of
+3f2f480 (section 1.6). The judged database has SHA-256
+``950489f8f94c7613…``.
 
 The lock was judged, and every project check passed on the layout: the scan
 shift through all eight chains (363 or 364 flip-flops each, on the netlist
 less its spares), the four-state reset run, the power targets and limits,
-the TopMetal2 spacing, the target check (fill 53.01% at the floorplan,
-reported), the spare cells and the patch proof. The power check stopped, as
-it must, with both limits set 0.01 mW below its figures (4.313 and
-0.296 mW). The hand-off manifest heads the views "SIGNED OFF". Every
-hand-off check passed, the abstract's outline, pins and pin order equal
-release 1.1's, every damaged copy failed, and the probe bench passed on the
-patched RTL and failed on both of its damaged copies. Nothing stood in
-``signoff/pending`` or ``tb/pending``.
+the TopMetal2 spacing, the strict antenna check (no item, 18 min with
+8 threads), the target check (fill 53.01% at the floorplan, reported), the
+spare cells and the patch proof. The power check stopped, as it must, with
+both limits set 0.01 mW below its figures (4.323 and 0.295 mW), and the
+antenna check failed on every damaged input of its test layout. The
+hand-off manifest heads the views "SIGNED OFF". Every hand-off check passed,
+the abstract's outline, pins and pin order equal release 1.1's, every
+damaged copy failed, and the probe bench passed on the patched RTL and failed
+on both of its damaged copies. Nothing stood in ``signoff/pending`` or
+``tb/pending``.
 
 The stages took the times below, from the time of each stage's last file.
 
 =================================================  ====================
 Stage                                              Time
 =================================================  ====================
-flow, synthesis to the routed database             24 min 20 s
-repair stage, with its extraction, route and GDS   14 min 17 s
-sign-off command                                   1 h 19 min 9 s
-project checks                                     8 min 16 s
-hand-off and its checks                            3 min 42 s
-probe bench and its damaged copies                 9 min 2 s
-total                                              2 h 18 min 46 s
+flow, synthesis to the routed database             1 h 3 min 55 s
+repair stage, with its extraction, route and GDS   40 min 25 s
+sign-off command                                   1 h 48 min 9 s
+project checks                                     33 min 3 s
+hand-off and its checks                            7 min 45 s
+probe bench and its damaged copies                 17 min 25 s
+total                                              4 h 30 min 42 s
 =================================================  ====================
 
-The repair stage put seven delay cells after three port gates (port skew
-0.310 ns at the slow corner), kept 54 cells out of recovery, which sized
-down 398, sized up the drivers of 35 SRAM input pins (17 of them at the
-table SRAM) and put a buffer at five SRAM data outputs. It added 57 cells
-in all and routed 868 nets again.
+The repair stage put eight delay cells after three port gates (two after
+the word gate, four after the pixel gate and two after the record gate;
+sign-off reads the port skew as 0.340 ns at the slow corner), kept 28 cells
+out of recovery, which sized down 399, sized up the drivers of 36 SRAM input
+pins (17 of them at the table SRAM) and put a buffer at two SRAM data
+outputs. Its diode step added two diodes at new gates that an SRAM output
+drives and moved one back to its pin's net. It added 63 cells in all and
+routed 848 nets again.
 
 1.3 Targets and results
 -----------------------
@@ -111,14 +125,15 @@ over the testbench's window, ``make final-power-1_2``).
 ==============================  ================  ================  ========================
 Figure                          Release 1.1       Release 1.2       Target
 ==============================  ================  ================  ========================
-Standard-cell power, full load  5.231 mW          4.323 mW          at most 4.70 mW
-Standard-cell power, idle       0.470 mW          0.306 mW          at most 0.35 mW
-Idle / full load                9.0%              7.1%              at most 15%
+Standard-cell power, full load  5.231 mW          4.333 mW          at most 4.70 mW
+Standard-cell power, idle       0.470 mW          0.305 mW          at most 0.35 mW
+Idle / full load                9.0%              7.0%              at most 15%
 Half rate / full load           57.6%             57.4%             at most 60%
 Gated flip-flops                99.6%             99.6%             at least 85%
-Sign-off power (goal power_mw)  10.699 mW         9.791 mW          at most 10.17 mW
-Setup, func, slow corner        +0.068 ns         +0.127 ns         at least 0
+Sign-off power (goal power_mw)  10.699 mW         9.803 mW          at most 10.17 mW
+Setup, func, slow corner        +0.068 ns         +0.205 ns         at least 0
 Hold, worst corner and mode     +0.052 ns         +0.042 ns         at least 0
+Strict antenna check            not run           no item           no item
 Frame, latency, dropped pixels  32,768, 2,635, 0  32,768, 2,635, 0  32,768, at most 3,200, 0
 ==============================  ================  ================  ========================
 
@@ -128,25 +143,25 @@ Frame, latency, dropped pixels  32,768, 2,635, 0  32,768, 2,635, 0  32,768, at m
 ``scripts/power_breakdown.tcl`` splits the standard-cell power by part, on
 the routed netlist with its extracted parasitics and its gate-level activity
 (full load, in mW). Release 1.1 is the release run of commit aef2253, and
-release 1.2 the repair run F2 (run record "Release 1.2: power of the tree",
-section 7), whose database the release run rebuilt byte for byte.
+release 1.2 the development build of commit 3f2f480, whose stage files the
+release run repeated (section 1.6).
 
 ============================================  ===========  ===========  ===========  ===========
 Part                                          1.1, full    1.2, full    1.1, idle    1.2, idle
 ============================================  ===========  ===========  ===========  ===========
-Clock trunk, ungated, port to the root gates  0.365        0.201        0.365        0.201
+Clock trunk, ungated, port to the root gates  0.365        0.200        0.365        0.200
 Clock gates of the SRAMs                      0.040        0.072        0.012        0.013
 Clock gates of the registers                  0.055        0.059        0.014        0.014
-Clock branch buffers behind the gates         0.302        0.244        0.000        0.000
-Clock balancing chains behind the gates       0.086        0.075        0.000        0.000
-Clock leaf drivers                            0.801        0.380        0.000        0.000
+Clock branch buffers behind the gates         0.302        0.243        0.000        0.000
+Clock balancing chains behind the gates       0.086        0.079        0.000        0.000
+Clock leaf drivers                            0.801        0.381        0.000        0.000
 Clock dummy loads                             0.005        0.000        0.000        0.000
 Flip-flop clock pins                          1.490        1.162        0.070        0.070
-Flip-flop data (D, Q and scan pins)           0.505        0.593        0.004        0.004
+Flip-flop data (D, Q and scan pins)           0.505        0.594        0.004        0.004
 Logic                                         1.016        1.005        0.004        0.004
-Repair buffers (placement, routing)           0.533        0.505        0.000        0.000
-Hold buffers                                  0.033        0.026        0.000        0.000
-Standard cells                                5.231        4.324        0.470        0.306
+Repair buffers (placement, routing)           0.533        0.513        0.000        0.000
+Hold buffers                                  0.033        0.025        0.000        0.000
+Standard cells                                5.231        4.333        0.470        0.305
 ============================================  ===========  ===========  ===========  ===========
 
 The leaf drivers halve with sg13g2_buf_4 leaves and no dummy loads, the
@@ -159,64 +174,71 @@ traced.
 ------------------
 
 The release 1.2 manifest (``build/handoff-1_2``) names the judged database,
-SHA-256 ``4874a1519773e848…``, and the views listed below. The pin order
+SHA-256 ``950489f8f94c7613…``, and the views listed below. The pin order
 equals release 1.1's, and the LEF abstract has release 1.1's outline, pins
-and pin shapes, with other obstructions. Every view listed but the GDS has
-the digest that the release run of f4b7708 gave. The GDS carries its write
-date, and it was not compared with that run's.
+and pin shapes, with other obstructions. The LEF abstract and the pin order
+have the digests of the earlier release runs of release 1.2; the netlist,
+the timing models and the GDS, which carry the diodes, differ from theirs.
 
 =========================  ==========================
 View                       SHA-256 (first 16 digits)
 =========================  ==========================
-nefyn_apd.gds              4ac28816f7b2f938
+nefyn_apd.gds              65409d111524640a
 nefyn_apd.lef              47b9f0f98af1f513
 nefyn_apd.pin_order        49ed60279200a974
-nefyn_apd.v                234d4a7349049458
-nefyn_apd_slow.func.lib    6c8e270c625ae0d1
-nefyn_apd_fast.func.lib    352417773f50788e
+nefyn_apd.v                e76b549e02ab21b2
+nefyn_apd_slow.func.lib    f71c33dc267dad00
+nefyn_apd_fast.func.lib    d09ff222d3602b83
 =========================  ==========================
 
 1.6 Repeatability
 -----------------
 
-The layout was built four times, and each build gave the judged database
-``4874a1519773e848…``: the release runs of f4b7708 and 0e0dcc9, a second
-clean clone of f4b7708 beside its release run, and a build of 0e0dcc9's
-flow inputs in a development checkout with ``make v1_2-layout
-NUM_CORES=6`` beside the release run of 0e0dcc9. ``scripts/compare_builds.py``
-found every stage file of each pair the same (the two builds of f4b7708, and
-the 8- and 6-thread builds of 0e0dcc9): the 36 files of the flow and the 13
-of the repair stage, with the GDS write dates, the SPEF ``*DATE`` lines and
-the synthesized netlist's source paths, which name the build folder, left
-out.
+The layout was built twice from the flow inputs of commit 3f2f480, which
+commit 5b8b6e8 keeps: by the release run, with 8 threads, and in a
+development checkout. The development build took its stages up to the
+clock tree from a build of commit 9679a5f with 8 threads, whose flow inputs
+up to that stage are the same, and ran global routing onwards with 6
+threads. ``scripts/compare_builds.py`` (``make compare-builds-1_2``) found
+all 36 stage files of the flow and all 13 of the repair stage the same,
+the judged database among them, with the GDS write dates, the SPEF ``*DATE`` lines and the
+synthesized netlist's source paths, which name the build folder, left out.
 
-Against the build of run E (commit 1fe7792, whose flow inputs are the same),
-only the global-route database differed: 67 access points of antenna cells,
-with the same places and layers, had other ids. The router's pin access
-makes them with several threads. Every later file of the flow matched, and
-the repair stage's files matched those of run F2. This was not fixed, and a
-rebuild may therefore differ in that one file.
+Earlier builds of release 1.2 matched file for file in pairs too, but the
+global-route database of run E (commit 1fe7792) gave 67 access points of
+antenna cells, at the same places and layers, other ids than a later build
+of the same flow inputs. The router's pin access makes them with several
+threads. This was not fixed, and a rebuild may therefore differ in that one
+file.
 
 1.7 Continuous integration
 --------------------------
 
-``.ci/run`` passed on a clean clone of commit 14d99bf with an empty HOME in
-7 min 43 s with no other run on the machine, and on commit ce74574 in
-10 min 28 s, beside the sign-off command of the release run. It covers release 1.2
-in full up to placement (bench, coverage, mutants, the flow through global
-placement with its gates, the early sign-off run, the target check, the
-patch proof and the probe bench) and holds the inputs of releases 1.0 and
-1.1 to their digests, the interface definition by its pin order section
-alone.
+``.ci/run`` passed on a clean clone of commit 5b8b6e8 with an empty HOME in
+13 min 59 s, beside the release run's flow; the later commits change
+only documents and the layout picture. It covers
+release 1.2 in full up to placement (bench, coverage, mutants, the flow
+through global placement with its gates, the early sign-off run, the target
+check, the patch proof and the probe bench), runs the strict antenna check
+on its test layout and its damaged copies, and holds the inputs of releases
+1.0 and 1.1 to their digests, the interface definition by its pin order
+section alone.
 
 1.8 Open items
 --------------
 
-- Hold is +0.042 ns, at the fast corner on the pixel pair's scan input.
-- The flip-flop data part of the power rose by 0.09 mW, and its cause was
-  not traced.
+- Hold is +0.042 ns, at the fast corner on the scan input of a correlator
+  flip-flop from the pixel pair.
+- The flip-flop data part of the power rose by about 0.09 mW against
+  release 1.1, and its cause was not traced.
 - The global-route database is not repeatable file for file (section 1.6).
 - The spares at the west and east ends of the grid stand beside empty rows.
+- The strict antenna check runs in ``make signoff`` only, since it takes
+  15 to 18 minutes; CI runs it on its test layout alone.
+- The strict antenna check was not run on the layouts of releases 1.0 and
+  1.1, which have no SRAM diodes. The kit's unchanged antenna deck is no
+  project check: it was run once, on the GDS of the development build of
+  3f2f480, and reported no item in its 31 rules.
 - Every other known weakness in the README stands.
 
 2. Release 1.1

@@ -204,7 +204,8 @@ if the kit's deck no longer takes the changes, a rule is missing from the
 report, the report cannot be read or the deck did not run to its end. Each
 item is printed with its rule, place, ratio and the instance that holds it.
 It runs on release 1.2 only (``final-antenna-1_2``), and took 15 min with 8
-threads on the development build of commit 3f2f480.
+threads on the development build of commit 3f2f480 and 18 min in the
+release run of commit 5b8b6e8.
 
 4. Results
 ==========

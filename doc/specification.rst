@@ -960,22 +960,22 @@ and 3.015 mW at half rate (57.6%), on gate-level activity of the ECO netlist.
 Its 73 new flip-flops sit behind closed gates at idle, so idle moved by
 0.001 mW against the release 1.0 layout of the same run.
 
-The release 1.2 layout of the release run of commit f4b7708 gave the figures
+The release 1.2 layout of the release run of commit 5b8b6e8 gave the figures
 below, in mW, on gate-level activity of its own routed netlist. The trunk is
 the ungated part from the pin to the clock hub of section 8.5.
 
 ==========  ======  =====  =====  =====  =====  =====  =====
 Run         Total   Cells  Seq    Comb   Clock  Trunk  Macro
 ==========  ======  =====  =====  =====  =====  =====  =====
-full load   9.774   4.323  1.755  1.537  1.032  0.201  5.451
-idle        0.307   0.306  0.074  0.004  0.228  0.201  0.001
-half rate   3.182   2.480  1.004  0.841  0.636  0.201  0.701
+full load   9.784   4.333  1.756  1.544  1.034  0.200  5.451
+idle        0.306   0.305  0.074  0.004  0.227  0.200  0.001
+half rate   3.187   2.486  1.004  0.845  0.637  0.200  0.701
 ==========  ======  =====  =====  =====  =====  =====  =====
 
-Idle is 7.1% of full load and half rate 57.4%. Against release 1.1, the
-trunk falls from 0.365 to 0.201 mW, the clock network behind the gates from
+Idle is 7.0% of full load and half rate 57.4%. Against release 1.1, the
+trunk falls from 0.365 to 0.200 mW, the clock network behind the gates from
 1.29 to 0.83 mW at full load, and the standard cells from 5.231 to
-4.323 mW. Sign-off gives 9.791 mW over the same window.
+4.333 mW. Sign-off gives 9.803 mW over the same window.
 
 10. Floorplan
 =============
@@ -1146,8 +1146,8 @@ after the route repair (``flow/v1_2/hooks/sram_diodes.tcl``) and named after
 their pins (``sram_diode_*`` and ``sram_load_diode_*``). The repair stage
 runs the same step again after its own netlist changes, so that a diode that
 a new buffer left on another net returns to its pin's net, and a new load
-gets a diode of its own. The counts of the release 1.2 layout are listed
-below.
+gets a diode of its own. The counts of the release 1.2 layout of the
+release run of commit 5b8b6e8 are listed below.
 
 ===========================================  =====  ==========================
 Diodes                                       Count  Place

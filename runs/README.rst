@@ -50,6 +50,9 @@ release run, 1.2           f4b7708  1.2 ECO, GDS    +0.127     0        +0.042  
 second build, 1.2          f4b7708  1.2 ECO, GDS    +0.127     0        +0.042      --        --         same files as the release run
 release run, 1.2, limits   0e0dcc9  1.2 ECO, GDS    +0.127     0        +0.042      0         0          531,064 cells, 1,989,517 die
 6-thread build, 1.2        0e0dcc9  1.2 ECO, GDS    +0.127     0        +0.042      --        --         same files as the release run
+1.2 rebuild, antennas      9679a5f  1.2 ECO, GDS    --         --       --          --        --         see antenna_1_2.rst
+1.2 SRAM diodes, recorded  3f2f480  1.2 ECO, GDS    +0.205     0        +0.042      0         0          540,617 cells, 1,989,517 die
+release run, 1.2, diodes   5b8b6e8  1.2 ECO, GDS    +0.205     0        +0.042      0         0          540,617 cells, 1,989,517 die
 =========================  =======  ==============  =========  =======  ==========  ========  =========  ==============================
 
 The first release run with the port gates (d7de2e4) failed only sign-off's
@@ -77,3 +80,13 @@ working copy that was never committed, and F2's is that of bd4890a. The
 release run of 0e0dcc9 took every check too, and its 6-thread build in a
 development checkout was compared with it stage by stage, with no sign-off
 run of its own.
+
+The rebuild of 9679a5f repeated the judged database of the release run of
+0e0dcc9 and was judged only by the strict antenna check
+(``antenna_1_2.rst``). The development build of 3f2f480 took that
+rebuild's clock-tree database and ran global routing onwards with 6
+threads. Its sign-off run took every check and failed only the record,
+whose file then held the figures of the layout without SRAM diodes; the
+record was renewed from it. The release run of 5b8b6e8 took every check,
+and its stage files were compared with those of the development build
+(release notes, section 1.6).

@@ -78,9 +78,19 @@ The input diodes stand 20 to 38 um from their pins, in the first row outside
 the macro halo, and every load diode within 20 um of its gate (Manhattan
 distance from the diode's origin to the pin's centre).
 
+The release run of commit 5b8b6e8 (release notes, section 1.2) built the
+layout again from a clean clone with 8 threads. Its stage files equal those
+of the development build, and its strict check found no item (1,079 s with 8 threads).
+
+.. code-block:: none
+
+    ANTENNA PASS: no violation in nefyn_apd (strict deck, 31 rules, 8 threads, 1079.2 s)
+
 Not checked
 ===========
 
 The strict check was not run on the layouts of releases 1.0 and 1.1, which
-are frozen and carry no SRAM diodes. The kit's own antenna deck was not run
-on the release 1.2 layouts.
+are frozen and carry no SRAM diodes. The kit's unchanged antenna deck
+(``antenna.drc``, 4 threads, 20 min 37 s) was run once by hand on the GDS of
+the development build of 3f2f480 and reported no item in its 31 rules; it is
+not a project check and does not run in ``make signoff``.

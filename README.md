@@ -32,13 +32,14 @@ The RTL of each later release is a patch (`eco/axis_threshold.patch`, then
 The column SRAMs sit in the north band, the row SRAMs below them and the logic
 in the south half, by the pins on the south edge. The clock hub lies on the
 corridor's centre line below the row SRAMs. The spare cells are drawn in
-orange.
+orange. The rows of cells along the SRAMs' pin edges are the antenna
+diodes of their pins.
 
 ## Targets and results
 
 The targets of the specification, the release 1.2 targets and the locked
 limits are listed below with the figures of the release run of release 1.2,
-one `make signoff` from a clean clone of commit 0e0dcc9 placed beside the
+one `make signoff` from a clean clone of commit 5b8b6e8 placed beside the
 locked limits. The last column names the check of that run. Power is at the
 typical corner (1.20 V, 25 C) on gate-level activity of the routed netlist,
 without glitch power. Release 1.1's figures are in the release notes,
@@ -46,61 +47,58 @@ section 2.7.
 
 | Target | Limit | Release 1.2 | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.127 ns | slack |
-| Setup, shift at 25 MHz | 0 ns | +2.494 ns (rst_n, 5 ns bound) | slack |
+| Setup, slow corner, 5% OCV, 0.25 ns uncertainty, func | 0 ns at 8.333 ns | +0.205 ns | slack |
+| Setup, shift at 25 MHz | 0 ns | +2.526 ns (rst_n, 5 ns bound) | slack |
 | Hold, slow, typical and fast corners, func and shift | 0 ns | +0.042 ns (fast corner) | slack |
-| Port skew, func | 0.5 ns | 0.310 ns at the slow corner | clocks |
+| Port skew, func | 0.5 ns | 0.340 ns at the slow corner | clocks |
 | Clock slew, fanout, slew, capacitance | sign-off and Liberty limits | met, clock slew 104 ps typical | clocks, electrical |
 | Frame rate | 32,768 cycles a frame | 32,768 | bench workload |
 | Latency after the last pixel | 3,200 cycles at BINS = 4 | 2,635 | bench workload |
 | Dropped pixels at full rate | 0 | 0 | bench workload |
-| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 43,490 synthesized cells, 300 spare cells | size |
+| Size | about 31,000 cells, BINS 3 to 6 | BINS = 4, 43,490 synthesized cells, 300 spare cells, 1,860 antenna diodes | size |
 | Outline, frozen at RTL freeze | 1,989,500 to 1,989,530 um2 | 1,784.16 x 1,115.10 um (1,989,517 um2), unchanged | goals |
 | Pins | release 1.1's, in order and shape | the same | `abstract-pins-1_2` |
 | Fill of the frozen core at the floorplan | reported (release 1.2 targets) | 53.01% | `final-targets-1_2` |
 | Gated flip-flops | at least 85% | 99.6% (13 ungated of 2,910, spares not counted) | `final-power-1_2` |
-| Standard-cell power, full load | at most 4.70 mW | 4.323 mW (9.774 mW with the SRAMs) | `final-power-1_2` |
-| Standard-cell power, idle | at most 0.35 mW, and 15% of full load | 0.306 mW, 7.1% | `final-power-1_2` |
-| Half-rate power | at most 60% (standard cells) | 57.4% (2.480 mW) | `final-power-1_2` |
-| Sign-off power | at most 10.17 mW (goal power_mw) | 9.791 mW | power, goals |
+| Standard-cell power, full load | at most 4.70 mW | 4.333 mW (9.784 mW with the SRAMs) | `final-power-1_2` |
+| Standard-cell power, idle | at most 0.35 mW, and 15% of full load | 0.305 mW, 7.0% | `final-power-1_2` |
+| Half-rate power | at most 60% (standard cells) | 57.4% (2.486 mW) | `final-power-1_2` |
+| Sign-off power | at most 10.17 mW (goal power_mw) | 9.803 mW | power, goals |
 | Coverage | 90% of lines and branches | 100% of lines, 97.8% of branches | coverage |
 | Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 17 of 20 | mutants |
 | Control outputs after reset, four-state | none unknown | none unknown from the first edge in reset | `reset-xcheck-1_2` |
 | Scan | 8 chains, shift at 25 MHz | 8 chains of 363 to 364 flip-flops, shifted without a mismatch; spares outside the chains | `final-scan-shift-1_2` |
-| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.037% (0.448 mV) VSS, 0.032% (0.380 mV) VDD | ir |
+| Static IR drop, fed at the TopMetal2 crossings | 3% per rail (36 mV) | 0.038% (0.459 mV) VSS, 0.032% (0.379 mV) VDD | ir |
 | DRC and LVS with the kit's decks | clean | clean (862 KLayout rules; SRAM insides are the kit's, density not checked) | drc, lvs |
+| Antennas, kit's deck on the GDS with the SRAMs' insides, a driver or diode counted only through the layers up to each one | no item (cumulative ratio 200 without a diode) | no item | `final-antenna-1_2` |
 | TopMetal2 | none in the block, TM2.bR | no TopMetal2 shape | `final-tm2-spacing-1_2` |
 
 ## Status
 
 Release 1.2 is signed off by its release run, one `make signoff` from a
-clean clone of commit 0e0dcc9 placed beside the locked limits
-(2 h 18 min 46 s, release notes, section 1.2), which gave
+clean clone of commit 5b8b6e8 placed beside the locked limits
+(4 h 30 min 42 s, release notes, section 1.2), which gave
 
     SIGNOFF PASS nefyn_apd_1_2: 31 passed; not applicable: frozen, rebuilt, levels
 
-with every project check passed, the hand-off manifest headed
-"SIGNED OFF" and nothing in `signoff/pending` or `tb/pending`. Its layout is
-that of the release commit f4b7708, byte for byte, since 0e0dcc9 changes
-only documents and checks, among them the power check's two absolute
-limits. Frozen does
-not apply, since release 1.2 is a new layout rather than an ECO; rebuilt
-does not, since no built view is committed; and levels does not, since the
-block is flat. The configuration waives the constant bits 26 to 29 and 31 of
-`rsp_data`, because no response word sets them.
+with every project check passed, the strict antenna check among them, the
+hand-off manifest headed "SIGNED OFF" and nothing in `signoff/pending` or
+`tb/pending`. Frozen does not apply, since release 1.2 is a new layout
+rather than an ECO; rebuilt does not, since no built view is committed; and
+levels does not, since the block is flat. The configuration waives the
+constant bits 26 to 29 and 31 of `rsp_data`, because no response word sets
+them. The layouts of the earlier release runs of release 1.2 (commits
+f4b7708 and 0e0dcc9) have no SRAM diodes and break the kit's antenna ratio
+at two SRAM pins; their views are replaced (release notes, section 1.1).
 
-Against release 1.1, standard-cell power falls from 5.231 to 4.323 mW at full
-load and from 0.470 to 0.306 mW at idle, and sign-off power from 10.699 to
-9.791 mW. Setup rises from +0.068 to +0.127 ns and hold falls from +0.052 to
-+0.042 ns. The layout was built four times on this machine, twice from each
-of f4b7708 and 0e0dcc9 (with 8 threads, and the second build of 0e0dcc9 with
-6), and every build gave the judged database SHA-256 4874a1519773e848....
-Each pair gave the same file at every stage (36 flow and 13 repair files,
-GDS dates, SPEF dates and the netlist's source paths left out). Its flow
-files also matched those of run E (commit 1fe7792, the same flow inputs)
-except the global-route database (known weaknesses), and its repair files
-matched those of run F2, which the repair stage made on run E's routed
-database.
+Against release 1.1, standard-cell power falls from 5.231 to 4.333 mW at full
+load and from 0.470 to 0.305 mW at idle, and sign-off power from 10.699 to
+9.803 mW. Setup rises from +0.068 to +0.205 ns and hold falls from +0.052 to
++0.042 ns. The judged database has SHA-256 950489f8f94c7613.... Its 36 flow and 13 repair stage files equal those
+of a development build of commit 3f2f480, which has the same flow inputs
+(release notes, section 1.6), with GDS dates, SPEF dates and the netlist's
+source paths left out; the global-route database has differed between
+builds before (known weaknesses).
 
 Releases 1.0 (commit 423f1b4) and 1.1 (commit aef2253) are signed off by
 their own release runs, and were signed off again by `make signoff-1_0-1_1`
@@ -152,15 +150,14 @@ Its release 1.0 database is byte for byte the one that the release run of
   10% slope from 15 to 1 in 200 on matched grids, but only from 123 to 117 with
   fills of 0.70 and 0.30. The illumination must still be flat to about 5%, and
   the new cases use extreme fills.
-- Most of release 1.2's idle power (0.201 of 0.306 mW) is the ungated clock
+- Most of release 1.2's idle power (0.200 of 0.305 mW) is the ungated clock
   trunk from the pin to the hub, whose 31 cells toggle in every cycle. Half
   rate has 2.6 points of margin (57.4% against 60%).
-- Release 1.2's hold is +0.042 ns, at the fast corner on the pixel pair's
-  scan input (`fill_black_level[0]` to `pixel_pair[13]`), which the delay
-  cells after the pixel gate bring about 0.02 ns closer. The delay cells are
-  counted from the repair stage's own timing, whose mean clock arrival is
-  0.13 ns later than sign-off's, and sign-off reads the port skew as 0.310 ns
-  against 0.5.
+- Release 1.2's hold is +0.042 ns, at the fast corner on the scan input of
+  a correlator flip-flop from the pixel pair (`u_front_end.stage2_odd[7]` to
+  `operand[12]` of bin 1). The delay cells after the port gates are counted
+  from the repair stage's own timing, whose mean clock arrival is later than
+  sign-off's, and sign-off reads the port skew as 0.340 ns against 0.5.
 - Release 1.2's clock-gating patch splits `u_front_end.pair_count` between
   two blocks on different gated clocks (bits 14 to 7 behind the event gate),
   which Verilator's `-Wall` reports as MULTIDRIVEN. Simulation, synthesis and
@@ -197,7 +194,7 @@ Its release 1.0 database is byte for byte the one that the release run of
   Metal fill and density are left to the chip.
 - Sign-off's antenna check does not see inside the SRAMs. Release 1.2 is held
   to the kit's antenna deck on its GDS, SRAMs included, by the project's
-  strict check, which takes about 15 minutes and so runs in `make signoff`
+  strict check, which takes 15 to 18 minutes and so runs in `make signoff`
   only; CI runs its test layout. Releases 1.0 and 1.1 are frozen without the
   SRAM diodes, and the check was not run on their layouts.
 
